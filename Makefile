@@ -20,6 +20,7 @@ all: place-part
 -include flow/backend.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/timing.mk
 
 # -----------------------------------------------------------------------------
 # Function: lock, design description, testbench and mutants
@@ -56,7 +57,7 @@ early-top: synth-top
 # -----------------------------------------------------------------------------
 # .ci/run calls each of these in turn and counts the results.
 CI_STEPS := lock function-top function-part model-test test-scripts bench-eight-banks \
-            reset-sim place-part check-floorplan-part scan-sim-part test-own-checks \
+            reset-sim test-timing-checks place-part check-floorplan-part scan-sim-part test-own-checks \
             early-part early-top
 
 ci-steps:
