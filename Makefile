@@ -21,6 +21,7 @@ all: place-part
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/timing.mk
+-include tb/coverage.mk
 
 # -----------------------------------------------------------------------------
 # Function: lock, design description, testbench and mutants
@@ -57,7 +58,7 @@ early-top: synth-top
 # -----------------------------------------------------------------------------
 # .ci/run calls each of these in turn and counts the results.
 CI_STEPS := lock function-top function-part model-test test-scripts bench-eight-banks \
-            reset-sim test-timing-checks place-part check-floorplan-part scan-sim-part test-own-checks \
+            reset-sim coverage test-coverage test-timing-checks place-part check-floorplan-part scan-sim-part test-own-checks \
             early-part early-top
 
 ci-steps:
