@@ -52,7 +52,13 @@ set outside [at_mean_arrival gclk]
 # clock-to-output, which leaves 445 ps after uncertainty for the input band.
 set broadcast [get_ports {bc_* rst_n}]
 set_input_delay {*}$outside -max 470 $broadcast
-set_input_delay {*}$outside -min 0   $broadcast
+set_input_delay {*}$outside -min 0   [get_ports rst_n]
+
+# The broadcast leaves the top's registers through at least one repeater on
+# its way to four copies, so it arrives no earlier than 50 ps after the mean
+# clock at the fast corner. Hold on these 1,440 inputs is then repaired once
+# at the top, where the nets are shared, and not in every copy.
+set_input_delay {*}$outside -min 50  [get_ports bc_*]
 
 # -----------------------------------------------------------------------------
 # Load-store ports

@@ -15,26 +15,14 @@ module tsb_xbar_column
   localparam int LEVELS = $clog2(LANES);
 
   // ---------------------------------------------------------------------------
-  // Priority encode
+  // Lane select
   // ---------------------------------------------------------------------------
-  // higher[l][i] is the OR of lane_hit[i+1] to lane_hit[i+2^l], built as a
-  // log-depth prefix so the one-hot select is 5 OR levels deep.
-  logic [LANES-1:0] higher [LEVELS+1] /* verilator split_var */;
   logic [LANES-1:0] select;
 
-  assign higher[0] = {1'b0, lane_hit[LANES-1:1]};
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      if (lane + (1 << level) < LANES) begin : g_join
-        assign higher[level+1][lane] = higher[level][lane] | higher[level][lane + (1 << level)];
-      end else begin : g_pass
-        assign higher[level+1][lane] = higher[level][lane];
-      end
-    end
-  end
-
-  assign select = lane_hit & ~higher[LEVELS];
+  tsb_xbar_select u_select (
+    .lane_hit (lane_hit),
+    .select   (select)
+  );
 
   // ---------------------------------------------------------------------------
   // AND-OR tree
@@ -53,5 +41,43 @@ module tsb_xbar_column
 
   assign column_data  = term[LEVELS][0];
   assign column_valid = |lane_hit;
+
+endmodule
+
+// =============================================================================
+// Lane select of one column
+// =============================================================================
+// The select is kept as a module of its own through synthesis. Flattened,
+// the priority terms were merged into the data trees of every bit, which
+// gave about 1,800 nets running the height of the partition's west band
+// where 256 lane selects suffice (part-grt-09), and overflowed its vertical
+// tracks.
+(* keep_hierarchy *)
+module tsb_xbar_select
+  import tsb_pkg::*;
+(
+  input  logic [LANES-1:0] lane_hit,
+  output logic [LANES-1:0] select
+);
+
+  localparam int LEVELS = $clog2(LANES);
+
+  // higher[l][i] is the OR of lane_hit[i+1] to lane_hit[i+2^l], built as a
+  // log-depth prefix so the one-hot select is 5 OR levels deep.
+  logic [LANES-1:0] higher [LEVELS+1] /* verilator split_var */;
+
+  assign higher[0] = {1'b0, lane_hit[LANES-1:1]};
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      if (lane + (1 << level) < LANES) begin : g_join
+        assign higher[level+1][lane] = higher[level][lane] | higher[level][lane + (1 << level)];
+      end else begin : g_pass
+        assign higher[level+1][lane] = higher[level][lane];
+      end
+    end
+  end
+
+  assign select = lane_hit & ~higher[LEVELS];
 
 endmodule

@@ -32,3 +32,8 @@ part-place-03,2026-12-24 05:05,uncommitted,tsb_part,place,89.0,0.0,12.6,,,3519.6
 part-grt-07,2026-12-24 05:17,uncommitted,tsb_part,global route (judged),,,,373306,,3519.6,24666,48.5,placed database of part-place-03; 20 extra iterations (137880 after 2); did not converge; M2 155% M3 136%; worst in the west band and at the macro edges
 part-grt-08,2026-12-24 05:23,uncommitted,tsb_part,global route (judged),,,,338004,,3614.4,25788,49.7,placed database of ci-clean-02 judged as part-grt-07 for comparison; 20 extra iterations (224029 after 2); did not converge; M2 149% M3 129%
 ci-clean-03,2026-12-24 05:45,a7f5bbb,tsb_part,place (.ci/run on a clean clone; empty HOME),89.0,0.0,12.6,,,3519.6,24666,48.5,13 steps passed 0 failed in about 16 min; fenced west band; chains 7 x 550 and 543; reset and scan simulations pass
+part-grt-09,2026-12-24 06:35,uncommitted,tsb_part,global route (judged),99.6,0.0,12.1,114732,,3549.9,24876,48.9,broadcast pins and P1 registers in 32 bit slices; 2 extra iterations; M3 91%; 1837 long vertical nets in the west band
+part-grt-10,2026-12-24 06:45,uncommitted,tsb_part,global route (judged),117.2,0.0,12.8,30798,,3189.6,21197,48.5,lane select kept as a module; 2 extra iterations (86242 after 20)
+part-grt-11,2026-12-24 07:00,uncommitted,tsb_part,global route (judged),90.9,0.0,12.5,52170,,3198.1,21299,48.6,first crossbar gates held beside their P1 registers; against 23224 with registers only; dropped
+part-grt-12,2026-12-24 07:10,uncommitted,tsb_part,global route (judged),118.5,0.0,12.6,60491,,3189.6,21169,48.5,west band fence kept through repair; nets across the western macro column 949 to 464; 20 extra iterations
+part-grt-13,2026-12-24 07:55,uncommitted,tsb_part,global route (judged),61.9,0.0,17.3,4472,,,,,outline study of 11 floorplans (table in part-grt-13.rst); v16 core 122.0 x 114.2 um at 37% taken; 20 extra iterations

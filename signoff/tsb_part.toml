@@ -52,7 +52,7 @@ load_ff    = 5.0
 
 [[timing.port]]
 name       = "bc_*"
-input_ns   = [0.0, 0.470]
+input_ns   = [0.050, 0.470]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 

@@ -127,12 +127,10 @@ report_clock_skew -digits 1
 # -----------------------------------------------------------------------------
 # Timing repair at both corners
 # -----------------------------------------------------------------------------
-# The macros need 50 ps of hold at every input. Every input port counts from
-# the mean arrival with a minimum of 0, so with the 5% derates on the tree
-# each broadcast bit needs about 45 ps of hold delay at the fast corner. The
-# margin covers the gap between these estimates and extracted parasitics,
-# and the few picoseconds that flat timing at the top loses against this
-# block alone.
+# The macros need 50 ps of hold at every input, and the input ports count
+# from the mean arrival, most with a minimum of 0. The margin covers the gap
+# between these estimates and extracted parasitics, and the few picoseconds
+# that flat timing at the top loses against this block alone.
 set hold_margin 5
 repair_design
 repair_timing -setup -repair_tns 100 -verbose

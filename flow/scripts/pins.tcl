@@ -8,7 +8,8 @@
 # -----------------------------------------------------------------------------
 # An edge may be cut where the macro column of pin_column_master starts:
 # top:west and bottom:west lie west of it, top:column and bottom:column over
-# it. right:facing puts each port level with the macro that its net reaches.
+# it. right:facing puts each port level with the macro that its net reaches,
+# and right:middle within pin_middle_height of the core's middle.
 set die     [$block getDieArea]
 set die_x1  [ord::dbu_to_microns [$die xMax]]
 set column_master [expr {[info exists pin_column_master] ? $pin_column_master : ""}]
@@ -33,13 +34,75 @@ proc facing_span {port_name} {
 }
 
 # -----------------------------------------------------------------------------
+# Slice pins
+# -----------------------------------------------------------------------------
+# A level whose settings define pin_slot has its west band cut into
+# slice_count horizontal slices of the core. Each port that pin_slot names is
+# placed on the west edge within its slice, in the order that it gives, on
+# M4 tracks spread over the slice. The other ports are placed afterwards
+# around them.
+set pinned {}
+if {[llength [info procs pin_slot]]} {
+  set core     [$block getCoreArea]
+  set core_y0  [$core yMin]
+  set slice_h  [expr {double([$core dy]) / $slice_count}]
+  set layer    [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+  set tracks   [[$block findTrackGrid $layer] getGridY]
+  array unset slice_pins
+  foreach bterm [$block getBTerms] {
+    set slot [pin_slot [$bterm getName]]
+    if {$slot ne ""} {
+      lappend slice_pins([lindex $slot 0]) [list [lindex $slot 1] [$bterm getName]]
+    }
+  }
+  set width [$layer getWidth]
+  set depth [expr {3 * $width}]
+  set count 0
+  for {set slice 0} {$slice < $slice_count} {incr slice} {
+    if {![info exists slice_pins($slice)]} {
+      continue
+    }
+    set lo [expr {$core_y0 + $slice * $slice_h}]
+    set hi [expr {$core_y0 + ($slice + 1) * $slice_h}]
+    set free {}
+    foreach y $tracks {
+      if {$y >= $lo && $y < $hi} {
+        lappend free $y
+      }
+    }
+    set names [lsort -integer -index 0 $slice_pins($slice)]
+    if {[llength $names] > [llength $free]} {
+      puts "Error: slice $slice has [llength $names] pins for [llength $free] tracks"
+      exit 1
+    }
+    set step [expr {double([llength $free]) / [llength $names]}]
+    set k 0
+    foreach entry $names {
+      set y [lindex $free [expr {int($k * $step)}]]
+      place_pin -pin_name [lindex $entry 1] -layer $pin_layer_horizontal \
+        -location [list [ord::dbu_to_microns $depth] [ord::dbu_to_microns $y]] \
+        -pin_size [list [ord::dbu_to_microns [expr {2 * $depth}]] [ord::dbu_to_microns $width]] \
+        -force_to_die_boundary
+      lappend pinned [lindex $entry 1]
+      incr k
+      incr count
+    }
+  }
+  puts "pins: $count in $slice_count slices on the west edge"
+}
+
+# -----------------------------------------------------------------------------
 # Edges by port name
 # -----------------------------------------------------------------------------
-set pinned {}
 foreach {where patterns} $pin_sides {
   set names {}
   foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+    if {[lsearch -exact $pinned [get_full_name $port]] < 0} {
+      lappend names [get_full_name $port]
+    }
+  }
+  if {![llength $names]} {
+    continue
   }
   lassign [split $where :] side span
   switch -- $span {
@@ -51,6 +114,12 @@ foreach {where patterns} $pin_sides {
     }
     column {
       set_io_pin_constraint -region [format %s:%.3f-%.3f $side $column_x $die_x1] -pin_names $names
+    }
+    middle {
+      set core   [$block getCoreArea]
+      set center [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+      set_io_pin_constraint -region [format %s:%.3f-%.3f $side \
+        [expr {$center - $pin_middle_height / 2.0}] [expr {$center + $pin_middle_height / 2.0}]] -pin_names $names
     }
     facing {
       set spans {}

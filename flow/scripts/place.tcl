@@ -88,7 +88,8 @@ if {[info exists west_band_ports]} {
   }
   set west_region [odb::dbRegion_create $block west_band]
   $west_region setRegionType EXCLUSIVE
-  odb::dbBox_create $west_region [$core xMin] [$core yMin] [ord::microns_to_dbu $fence_x1] [$core yMax]
+  set west_box [list [$core xMin] [$core yMin] [ord::microns_to_dbu $fence_x1] [$core yMax]]
+  odb::dbBox_create $west_region {*}$west_box
   set west_group [odb::dbGroup_create $west_region west_band]
 
   set west_area 0.0
@@ -104,6 +105,105 @@ if {[info exists west_band_ports]} {
 }
 
 # -----------------------------------------------------------------------------
+# Slice registers
+# -----------------------------------------------------------------------------
+# A level whose settings define flop_slot has the registers that it names
+# placed in the west band before global placement and held there while it
+# runs: slice s takes its registers in four rows at its middle, lane l at
+# x = l / lanes of the band, in row l mod 4. The rest of the crossbar then
+# gathers round them. Holding the crossbar's first gates beside their
+# registers as well doubled the overflow of global routing (part-grt-11),
+# because the OR trees then crossed each slice.
+proc free_spot {row x width} {
+  global taken band_x0 band_x1
+  set spans [expr {[info exists taken($row)] ? $taken($row) : {}}]
+  set candidates [list $x]
+  foreach span $spans {
+    lappend candidates [lindex $span 1] [expr {[lindex $span 0] - $width}]
+  }
+  set best ""
+  foreach candidate $candidates {
+    if {$candidate < $band_x0 || $candidate + $width > $band_x1} {
+      continue
+    }
+    set clear 1
+    foreach span $spans {
+      if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc hold_cell {inst row x} {
+  global taken row_orient core_y0 row_h
+  lappend taken($row) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  $inst setOrient $row_orient($row)
+  $inst setLocation $x [expr {$core_y0 + $row * $row_h}]
+  $inst setPlacementStatus FIRM
+}
+
+set slot_insts {}
+if {[llength [info procs flop_slot]]} {
+  set core      [$block getCoreArea]
+  set core_y0   [$core yMin]
+  set site_w    [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_h     [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows      [expr {[$core dy] / $row_h}]
+  set band_x0   [$core xMin]
+  set band_x1   [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_x1 [expr {min($band_x1, [[$inst getBBox] xMin] - [ord::microns_to_dbu $macro_halo])}]
+    }
+  }
+  set slots {}
+  set lanes 0
+  foreach inst [$block getInsts] {
+    set slot [flop_slot [$inst getName]]
+    if {$slot ne ""} {
+      lappend slots [list $inst {*}$slot]
+      set lanes [expr {max($lanes, [lindex $slot 1] + 1)}]
+    }
+  }
+  array unset row_orient
+  foreach row_db [$block getRows] {
+    set row_orient([expr {([lindex [$row_db getOrigin] 1] - $core_y0) / $row_h}]) [$row_db getOrient]
+  }
+
+  # Cells already in the band's rows (taps, port buffers) are kept clear of.
+  array unset taken
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend taken([expr {([$box yMin] - $core_y0) / $row_h}]) [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Registers
+  set lane_pitch [expr {double($band_x1 - $band_x0) / $lanes}]
+  foreach entry $slots {
+    lassign $entry inst slice lane
+    set row [expr {int(($slice + 0.5) * $rows / $slice_count) - 2 + $lane % 4}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$band_x0 + int($lane * $lane_pitch / $site_w) * $site_w}]
+    set x [free_spot $row [expr {min($x, $band_x1 - $width)}] $width]
+    if {$x eq ""} {
+      puts "Error: no room for [$inst getName] in row $row"
+      exit 1
+    }
+    hold_cell $inst $row $x
+    lappend slot_insts $inst
+  }
+  puts "place: [llength $slot_insts] registers in $slice_count slices of the west band"
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # The scan enable tree is built by location below. Until then no repair may
@@ -111,11 +211,34 @@ if {[info exists west_band_ports]} {
 set_dont_touch [get_nets -of_objects [get_pins */SE]]
 global_placement -timing_driven -density $place_density
 
-# The fence holds global placement only. Repair buffers join no group, and
-# legalization would push them out of a fence, so it is removed here.
-if {[info exists west_band_ports]} {
-  odb::dbGroup_destroy $west_group
-  odb::dbRegion_destroy $west_region
+# The slice registers may move again in legalization and repair.
+foreach inst $slot_insts {
+  $inst setPlacementStatus PLACED
+}
+
+# The fence stays up through repair and legalization. Cells that repair adds
+# inside it join its group, since legalization would otherwise push them out
+# of it, which put the lane selects' buffers east of the band and took their
+# nets across the macro rows (part-grt-12).
+proc join_fence {} {
+  global west_group west_box block
+  if {![info exists west_group]} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= [lindex $west_box 0] && $y >= [lindex $west_box 1] && $x < [lindex $west_box 2] && $y < [lindex $west_box 3]} {
+      $west_group addInst $inst
+      incr joined
+    }
+  }
+  puts "place: $joined new cells join the west band fence"
 }
 write_db $::env(RUN_DIR)/3_global_place.odb
 
@@ -130,8 +253,10 @@ source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 # -----------------------------------------------------------------------------
 # Reset and the broadcast fan out to thousands of pins and get their buffer
 # trees here. The clock stays ideal.
+join_fence
 estimate_parasitics -placement
 repair_design
+join_fence
 detailed_placement
 
 # Legalization moves cells by up to tens of microns at the top, which leaves
@@ -139,9 +264,16 @@ detailed_placement
 # repairs them on the legal placement.
 estimate_parasitics -placement
 repair_design
+join_fence
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Later stages add cells anywhere, so the fence ends with placement.
+if {[info exists west_group]} {
+  odb::dbGroup_destroy $west_group
+  odb::dbRegion_destroy $west_region
+}
 
 # -----------------------------------------------------------------------------
 # Macros

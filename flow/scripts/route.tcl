@@ -21,7 +21,7 @@ if {$step eq "global"} {
   # Any overflow stops the stage here, before repair or detailed routing.
   set congestion $::env(RUN_DIR)/5_1_global_route.congestion.rpt
   pin_access
-  if {[catch {global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose} message]} {
+  if {[catch {global_route -congestion_iterations 40 -congestion_report_file $congestion -verbose} message]} {
     puts $message
     puts "Error: global routing overflows, see $congestion"
     exit 1

@@ -6,10 +6,12 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Standard-cell area over core area less macro area. The full aspect of 1.2
-# gives the west band the width that its fence needs.
-set floorplan_utilization 0.46
-set floorplan_aspect      1.20
+# The core is sized for routing, not by utilization. At the planned 46% the
+# core was 121.7 x 101.5 um, and global routing did not converge on M2 to M5
+# at any outline tried down to 39%. This core, close to the plan's outline,
+# leaves a 28 um band between the macro blocks and a 36 um west band, which
+# gives 37% at the floorplan (part-grt-13).
+set floorplan_core_size {122.04 114.21}
 set floorplan_margin      1.08
 set floorplan_site        asap7sc7p5t
 
@@ -18,11 +20,15 @@ set floorplan_site        asap7sc7p5t
 # -----------------------------------------------------------------------------
 # The west edge faces the top's logic column and the east edge the top's
 # load-store ports. lsu_urgent ends at the top's bank pick, so it leaves west.
+# The load-store pins stand level with the band between the macro blocks,
+# which is their only way to the banks. Spread over the whole edge, they
+# filled the east band's vertical tracks on the way there.
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+set pin_middle_height    32.0
 set pin_sides {
-  left  {bc_* lsu_urgent* gclk rst_n scan_en scan_in* scan_out*}
-  right {lsu_req_* lsu_rsp_*}
+  left         {bc_* lsu_urgent* gclk rst_n scan_en scan_in* scan_out*}
+  right:middle {lsu_req_* lsu_rsp_*}
 }
 
 # -----------------------------------------------------------------------------
@@ -30,15 +36,16 @@ set pin_sides {
 # -----------------------------------------------------------------------------
 # Each bank is a 2x2 group of macros whose pin edges face the bank's own
 # vertical channel. Two banks form a block on the north edge, two on the south.
-# The channels and the east band hold a fifth of the cell area, so they are
-# kept narrow and the width goes to the west band.
+# The channels are kept narrow and the width goes to the west band. The
+# load-store logic sits where the band between the blocks meets the east
+# edge, so the east band keeps only the halo and the pins.
 set macro_script    macros.tcl
 set macro_master    fakeram7_128x64
 set macros_per_bank 4
 set banks_north     {0 1}
 set banks_south     {2 3}
 set bank_channel    7.56
-set east_band       9.0
+set east_band       3.0
 set macro_halo      1.08
 
 # -----------------------------------------------------------------------------
@@ -72,6 +79,44 @@ set max_routing_layer M5
 # to the banks. They are about 70% of the cell area.
 set west_band_ports {bc_*}
 set west_band_flops {g_input* g_bank*_hit_q*}
+
+# -----------------------------------------------------------------------------
+# Broadcast bit slices
+# -----------------------------------------------------------------------------
+# Each crossbar column ANDs bit b of every lane with that lane's select and
+# ORs the 32 terms, so all the data wiring of bit b stays among the P1 bits b
+# of the 32 lanes. The west band is therefore cut into 32 horizontal slices,
+# one for each bit, with lanes side by side in x; only the 256 lane selects
+# run the band's height. Left to itself, the placer scattered the P1 bits
+# (bit 0 of the lanes spread over 96 um of height in part-place-03), and the
+# crossbar's wiring then overflowed the band.
+#
+# pin_slot gives a west pin its slice and its order within the slice: the 32
+# data bits of the slice's bit, lane by lane, then the lane fields of the lane
+# with the slice's number. flop_slot gives a P1 register its slice and its
+# lane, which set its place in the band.
+set slice_count 32
+
+proc pin_slot {name} {
+  if {[regexp {^bc_data\[(\d+)\]$} $name -> index]} {
+    return [list [expr {$index % 32}] [expr {$index / 32}]]
+  }
+  foreach {field width first} {bc_lane_sel 1 32 bc_lane_half 1 33 bc_lane_bank 2 34 bc_lane_row 9 36} {
+    if {[regexp "^${field}\\\[(\\d+)\\\]\$" $name -> index]} {
+      return [list [expr {$index / $width}] [expr {$first + $index % $width}]]
+    }
+  }
+  return {}
+}
+
+proc flop_slot {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^g_input\[(\d+)\]\.p1_group_q\[(\d+)\]} $plain -> group index]} {
+    set lane [expr {$group * 8 + $index / 32}]
+    return [list [expr {$index % 32}] $lane]
+  }
+  return {}
+}
 
 # -----------------------------------------------------------------------------
 # Scan
