@@ -18,6 +18,7 @@ all: place-part
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/backend_top.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/timing.mk
@@ -52,6 +53,46 @@ early-part: place-part
 early-top: synth-top
 	$(SIGNOFF) run signoff/tsb_top.toml -j $(THREADS) --early $(TOP_SYNTH_V) \
 	  --out $(BUILD)/signoff/early_top
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS and views, the whole sign-off run
+# of each (the partition first, since the top's levels check reads its run),
+# and the project's own checks. Every step runs even when one before it
+# fails, and the target fails if any did. Flat timing reads each level's
+# extracted netlist and parasitics from its sign-off run.
+SIGNOFF_PART_OUT := $(BUILD)/signoff/tsb_part
+SIGNOFF_TOP_OUT  := $(BUILD)/signoff/tsb_top
+SIGNOFF_STEPS    := views-part signoff-part check-floorplan-part scan-sim-part \
+                    views-top signoff-top check-floorplan-top scan-sim-top \
+                    reset-sim check-withdrawn coverage flat-timing-routed clock-slew-routed
+
+.PHONY: signoff signoff-part signoff-top flat-timing-routed clock-slew-routed
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-part: views-part
+	$(SIGNOFF) run signoff/tsb_part.toml -j $(THREADS) --out $(SIGNOFF_PART_OUT)
+
+signoff-top: views-top
+	$(SIGNOFF) run signoff/tsb_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
+
+SIGNOFF_FLAT = FLAT_PART_V=$(abspath $(SIGNOFF_PART_OUT))/layout/final.v \
+	FLAT_PART_SPEF=$(abspath $(SIGNOFF_PART_OUT))/parasitics/slow.spef \
+	FLAT_TOP_V=$(abspath $(SIGNOFF_TOP_OUT))/layout/final.v \
+	FLAT_TOP_SPEF=$(abspath $(SIGNOFF_TOP_OUT))/parasitics/slow.spef
+
+flat-timing-routed:
+	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_FLAT)
+
+clock-slew-routed:
+	$(MAKE) --no-print-directory clock-slew clock-slew-part $(SIGNOFF_FLAT)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -150,11 +150,12 @@ does not exist yet.
        tracks left in the middle band.
      - serious
      - The broadcast registers and the eight crossbar columns fill a
-       full-height west band, and only the crossbar results and load-store
-       paths cross to the macros. The partition grows to about
-       130 x 110 um.
-     - partition global route, with no overflow at the first placement
-     - open: placement overflow 0.10 in part-place-02, global route not yet judged
+       full-height west band cut into 32 bit slices, and only the crossbar
+       results and load-store paths cross to the macros. The lane select
+       is kept as a module. The partition is 124.2 x 116.4 um, sized for
+       routing at 37%.
+     - partition global route, then detailed route without violations
+     - see the README's status table (part-grt-09 to part-grt-14)
    * - R13
      - The top's estimate of 19,000 cells leaves no room for about 3,000
        passing bus repeaters and 2,000 to 5,000 macro hold buffers.

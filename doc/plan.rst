@@ -427,26 +427,29 @@ the partitions' west band arrive late from pins.
 9.1 Top
 -------
 
-The top is about 230 um wide and 510 um tall. The four partitions stand in
-one column on the east side, ``u_part0`` at the north, with their east edges
-on the top's east edge so that each partition's load-store pins face their top
-ports. The top logic fills a west column. The regions are listed below.
+The top is 230.3 um wide and 543.8 um tall (run top-place-04). The four
+partitions stand in one column on the east side, ``u_part0`` at the north,
+with their east edges on the top's east edge so that each partition's
+load-store pins face their top ports. The top logic fills a west column. The
+regions are listed below.
 
 ======================  ===============  =================================================
 Region                  Size (um)        Contents
 ======================  ===============  =================================================
-north band              131.5 x 12.9     passing bus first stage, ``pass_rst_n``
+north band              124.2 x 20.1     passing bus first stage, ``pass_rst_n``
                                          synchronizer, above ``u_part0``
-partition column        131.5 x 484.2    four partitions of 131.5 x 112.05 um and three
+partition column        124.2 x 501.5    four partitions of 124.2 x 116.4 um and three
                                          12 um channels with passing bus repeaters
-south band              131.5 x 12.9     passing bus second stage, below ``u_part3``
-west channel            12 x 484.2       broadcast repeaters along the partitions' west
+south band              124.2 x 20.1     passing bus second stage, below ``u_part3``
+west channel            12 x 501.5       broadcast repeaters along the partitions' west
                                          edges
-west column             86.5 x 510       top logic and its five macros
+west column             91.9 x 541.6     top logic and its five macros
 ======================  ===============  =================================================
 
-The width is 86.5 + 12 + 131.5 = 230 um, and the height is
-12.9 + 4 x 112.05 + 3 x 12 + 12.9 = 510 um.
+The core is 91.9 + 12 + 124.2 = 228.1 um wide and
+20.1 + 4 x 116.4 + 3 x 12 + 20.1 = 541.6 um tall, with a 1.08 um margin. The
+plan's 510 um grew with the partition, whose outline was set for routing
+(section 9.2).
 
 Inside the west column the return intake and the descriptor macro sit at the
 north end under the return pins, so that ``ret_tag`` reaches the macro's
@@ -477,52 +480,56 @@ its own track.
 9.2 Partition
 -------------
 
-The partition's outline is 127.2 x 106.4 um in run part-place-03, with a
-1.08 um margin to the core on each side. The core is set from the measured
+The partition's outline is 124.2 x 116.4 um, with a 1.08 um margin to the
+core on each side (run part-place-04). The plan started from the measured
 cell area at 46% utilization, counted as standard-cell area over core area
-less macro area, with a width of 1.2 times the height. The regions of the
-core are listed below.
+less macro area, which with the final netlist gives a core of 121.7 x
+101.5 um (die 123.8 x 103.7 um). Global routing on M1 to M5 did not converge
+on that outline, nor on any tried down to 39%, because the band between the
+macro blocks is the only horizontal path past the macros and was too low for
+the wires that cross it (run part-grt-13). The core is therefore set to
+122.0 x 114.2 um, which gives 37.0% at the floorplan. The regions of the core
+are listed below.
 
 ======================  =============  =================================================
 Region                  Size (um)      Contents
 ======================  =============  =================================================
-west band               33 x 104.2     broadcast registers P0, P1 and M, column hits,
-                                       eight crossbar columns, clock, reset and scan pins
-north macro block       82.9 x 43.2    bank 0 (west) and bank 1 (east), each a 2x2
+west band               36.0 x 114.2   broadcast registers P0, P1 and M, column hits,
+                                       lane selects, eight crossbar columns, clock,
+                                       reset and scan pins
+north macro block       82.0 x 43.2    bank 0 (west) and bank 1 (east), each a 2x2
                                        group of macros
-south macro block       82.9 x 43.2    bank 2 (west) and bank 3 (east)
+south macro block       82.0 x 43.2    bank 2 (west) and bank 3 (east)
 group channels          7.56 x 43.2    one a bank, between its two macro columns:
-                                       select register, write data fan-out
-middle band             82.9 x 17.8    bank command and request registers, arbitration,
-                                       read-modify-write merge
-east band               9.0 x 104.2    load-store ports, urgent counters
+                                       read select, write data fan-out
+middle band             82.0 x 27.8    bank command and request registers, arbitration,
+                                       read-modify-write merge, load-store ports
+east band               3.0 x 114.2    macro halo and load-store pins
 ======================  =============  =================================================
 
 A 2x2 group is 16.72 + 7.56 + 16.72 = 41.0 um wide and 2 x 21.6 = 43.2 um
 tall. The macro pins lie on one vertical edge of each macro, so the west
 column of a group is mirrored and both columns face the channel. The two
-groups of a block stand back to back where they have no pins. With the east
-band the macro blocks end 9 um from the core's east edge, and the rest of the
-width is the west band. Everything fed from the ``bc_*`` ports, about 17,600
-cells and 2,430 um2 or 70% of the cell area, is fenced in the west band during
-global placement, so that the crossbar's inputs never cross the macro rows.
+groups of a block stand back to back where they have no pins. Everything fed
+from the ``bc_*`` ports, 14,262 cells and 2,111 um2 or 70% of the cell area at
+synthesis, is fenced in the west band through placement, repair and
+legalization, so that the crossbar's inputs never cross the macro rows.
+
+The west band is cut into 32 horizontal slices, one for each bit of a lane.
+Slice b takes the ``bc_data`` pins of bit b of the 32 lanes and the lane fields
+of lane b on the west edge, and the P1 registers of bit b, lane by lane
+across the band. Each crossbar column ANDs bit b of every lane with that
+lane's select and ORs the terms, so its data wiring stays inside a slice, and
+only the 256 lane selects run the band's height. The select of each column is
+a module of its own through synthesis, because flat synthesis copied its
+priority terms into the tree of every bit (run part-grt-09).
 
 The macros block M1 to M4, and the partition's only horizontal layers are M2
-and M4. The macro rows cover 86.4 of the 110 um of height, so horizontal
-wires can cross the partition only through the middle band, which offers
-about 850 usable tracks. The 1,441 broadcast wires would need 170% of them,
-so the broadcast registers and the crossbar columns fill a full-height band on
-the west side. Only the four crossbar results (76 wires a bank) cross to the
-banks from the west, and the four load-store paths (150 wires a bank) from the
-east. The widest cut of the middle band, east of the group channels, carries
-the load-store paths at about 71% of its tracks.
-
-The first floorplan, with 10.8 um channels, a 12 um east band and the
-crossbar left to the placer, overflowed global routing five times over in the
-middle band, because the placer spread the crossbar trees across it (run
-part-grt-06). The fence and the narrower channels clear the middle band, but
-the west band then overflows on M3, so the partition does not route yet. The
-arrangement is open work.
+and M4. Only the four bank commands (about 76 wires a bank) cross to the banks
+from the west, and the four load-store paths (about 150 wires a bank) from the
+east, all through the middle band. The load-store pins stand on the east
+edge within 16 um of the core's middle, level with the band. The routed
+figures are in the README's status table.
 
 9.3 Metal layers and power
 --------------------------

@@ -51,12 +51,15 @@ $(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
 	test -s $(PART_DIR)/4_cts.odb
 	touch $@
 
-# Global routing stops the flow on overflow, and on setup too far missed to
-# route.
+# Global routing stops the flow on overflow above the limit, and on setup
+# too far missed to route. After thirty iterations it leaves a few thousand
+# overflows at the macro blocks' edges (part-grt-14), which the detailed
+# router is left to clear. The route stage then stops on any violation left.
+PART_GRT_OVERFLOW_LIMIT := 6000
 $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
 	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
 		$(PART_DIR)/final_views.*.stamp
-	$(call openroad_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global)
+	$(call openroad_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global GRT_OVERFLOW_LIMIT=$(PART_GRT_OVERFLOW_LIMIT))
 	test -s $(PART_DIR)/5_1_global_route.odb
 	touch $@
 

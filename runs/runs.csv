@@ -37,3 +37,9 @@ part-grt-10,2026-12-24 06:45,uncommitted,tsb_part,global route (judged),117.2,0.
 part-grt-11,2026-12-24 07:00,uncommitted,tsb_part,global route (judged),90.9,0.0,12.5,52170,,3198.1,21299,48.6,first crossbar gates held beside their P1 registers; against 23224 with registers only; dropped
 part-grt-12,2026-12-24 07:10,uncommitted,tsb_part,global route (judged),118.5,0.0,12.6,60491,,3189.6,21169,48.5,west band fence kept through repair; nets across the western macro column 949 to 464; 20 extra iterations
 part-grt-13,2026-12-24 07:55,uncommitted,tsb_part,global route (judged),61.9,0.0,17.3,4472,,,,,outline study of 11 floorplans (table in part-grt-13.rst); v16 core 122.0 x 114.2 um at 37% taken; 20 extra iterations
+top-cts-01-stock,2026-12-24 06:43,uncommitted,tsb_top,cts (stopped),-224.1,-100062.5,-193.6,,,,,,partitions left on gclk; builder put them and 84 gates on one macro tree; registers at 850 ps (slow); stopped after the tree
+top-cts-01,2026-12-24 07:21,uncommitted,tsb_top,cts,-98.1,-4048.5,-15.6,,,8469.6,66853,15.4,make cts-top in a trial build; macros fed from tree taps; partitions within -19 to +13 ps of the mean; 14750 hold buffers; mean arrival 600 ps slow
+top-grt-01,2026-12-24 07:52,uncommitted,tsb_top,global route (stopped),,,,567950,,8469.6,66853,15.4,make grt-top stopped after 25 min; judged with 2 extra iterations; load-store buffers 50 um from their pins along the east edge; M3 M5 M7 vertical
+top-grt-01-place,2026-12-24 08:03,uncommitted,tsb_top,global route (judged),,,,521875,,7025.2,49997,12.8,placed database of top-place-03 judged as top-grt-01; congestion already at placement
+top-grt-01-band,2026-12-24 09:13,uncommitted,tsb_top,global route (judged),-59.1,-2561.6,8.7,386893,,7050.6,49116,12.8,scratch floorplan with the partitions 5.4 um west of the east edge; M6 M7 overflow down to a third; M3 M5 unchanged
+top-finish-01,2026-12-24 07:58,uncommitted,tsb_top,finish (merge trial),,,,,,,,,stand-in partition GDS on an unrouted copy; tsb_part cell merged into 4 instances; missing GDS stops the stage; extraction fails without routes

@@ -8,7 +8,7 @@
 # -----------------------------------------------------------------------------
 # The outline follows the partition column: four copies and three channels
 # high, plus the passing bus bands, and the logic column beside them.
-set floorplan_core_size {228.096 507.870}
+set floorplan_core_size {228.096 541.620}
 set floorplan_margin    1.08
 set floorplan_site      asap7sc7p5t
 
@@ -84,6 +84,14 @@ set max_routing_layer M7
 
 # Each reset feeds only its own synchronizer, bound by set_max_delay.
 set asynchronous_inputs {rst_n pass_rst_n}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The SRAMs are clocked this far ahead of the mean register arrival, because
+# the descriptor read (about 240 ps from clock to data) binds and every SRAM
+# input needs 50 ps of hold.
+set sram_clock_advance 50
 
 # -----------------------------------------------------------------------------
 # Scan

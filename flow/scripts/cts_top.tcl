@@ -1,0 +1,314 @@
+# =============================================================================
+# cts_top.tcl
+# Top clock tree and timing repair at both corners
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/load_corners.tcl
+source $::env(FLOW_SCRIPTS)/stage_report.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# -----------------------------------------------------------------------------
+# Macro clock pins
+# -----------------------------------------------------------------------------
+# The tree builder puts the partitions, which have insertion delay, on one
+# macro tree with every clock gate, and then delays the register tree to
+# match. In the first top run that clocked the registers at about 850 ps at
+# the slow corner. So the partitions and the SRAMs leave gclk here, the tree
+# is built for the registers and gates alone, and the macros join it after.
+set clock_net [$block findNet gclk]
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm [expr {[$master getName] eq $partition_master ? "gclk" : "clk"}]]
+  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
+    puts "Error: the clock pin of [$inst getName] is not on gclk"
+    exit 1
+  }
+  $pin disconnect
+  if {[$master getName] eq $partition_master} {
+    lappend partition_pins $pin
+  } else {
+    lappend sram_pins $pin
+  }
+}
+puts "cts: [llength $sram_pins] SRAM and [llength $partition_pins] partition clock pins off gclk"
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Macro clocks on the register tree
+# -----------------------------------------------------------------------------
+# Each macro is fed from the net of the ungated tree whose arrival at the slow
+# corner gives it its target, through a buffer of its own beside that net's
+# driver, so that the wire to the macro loads the new net alone. A partition's
+# registers are clocked at its pin arrival plus the clock tree path of its
+# Liberty, taken as the middle of the early and late values, and that sum is
+# held to the mean arrival at the top's registers. The SRAMs are clocked
+# sram_clock_advance ahead of that mean.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc center {rect} {
+  return [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+}
+
+proc clock_tree_path {liberty pin_name} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  set block [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"" $block -> value]} {
+      puts "Error: $liberty gives $pin_name no $kind clock tree path"
+      exit 1
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set partition_view [lsearch -inline -regexp $libraries "${partition_master}_SS_\[^/\]*\\.lib\$"]
+if {$partition_view eq ""} {
+  puts "Error: no slow view of $partition_master in $::env(LIBRARY_LIST)"
+  exit 1
+}
+set partition_delay(slow) [clock_tree_path $partition_view gclk]
+set partition_delay(fast) [clock_tree_path [string map {_SS_ _FF_} $partition_view] gclk]
+foreach corner {slow fast} {
+  puts [format "cts: %s mean register arrival %.1f ps, partition clock tree path %.1f ps" \
+    $corner [mean_clock_arrival gclk $corner] $partition_delay($corner)]
+}
+
+# Each macro clock pin with its buffer and its lead over the mean at each
+# corner
+set macros {}
+foreach pin $sram_pins {
+  lappend macros [list $pin BUFx4_ASAP7_75t_L $sram_clock_advance $sram_clock_advance]
+}
+foreach pin $partition_pins {
+  lappend macros [list $pin BUFx12_ASAP7_75t_L $partition_delay(slow) $partition_delay(fast)]
+}
+
+# Taps: every net of the ungated tree, with its driver and arrival
+set taps {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      lappend taps [list $net $inst [get_property [get_pins $name] arrival_max_rise]]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+}
+
+# A tap is chosen by an estimate of the delay from it to the pin: 35 ps for
+# the buffer and for each repeater, one repeater every 100 um, and 0.2 ps/um
+# of wire. The taps near a macro lie 30 to 90 ps apart and the estimate is
+# off by up to 100 ps, so each macro is aimed 20 ps early, a late one is moved
+# to an earlier tap once, and an early one gets pad buffers in front of its
+# own buffer.
+proc nearest_tap {pin aim} {
+  global taps
+  lassign [center [$pin getBBox]] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net driver arrival
+    lassign [center [$driver getBBox]] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set estimate [expr {$arrival + 35 + 35 * int($distance / 100) + 0.2 * $distance}]
+    if {$best eq "" || abs($estimate - $aim) < abs([lindex $best 1] - $aim)} {
+      set best [list $tap $estimate $distance]
+    }
+  }
+  return $best
+}
+
+proc macro_error {macro corner} {
+  lassign $macro pin buffer lead(slow) lead(fast)
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set arrival [get_property [get_pins $name] [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  return [expr {$arrival + $lead($corner) - [mean_clock_arrival gclk $corner]}]
+}
+
+# Repeaters between a macro's buffer and its pin, which a move leaves astray
+proc strip_repeaters {buffer pin} {
+  set net [[$buffer findITerm Y] getNet]
+  while {[$pin getNet] ne $net} {
+    set repeater ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    set next [[$repeater findITerm Y] getNet]
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $next
+  }
+}
+
+# A buffer of the given master, made in the database (the resizer refuses to
+# insert one once parasitics are estimated), between net and a new net
+proc chain_buffer {master name net location} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc refresh_clock {} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
+
+set mean_slow [mean_clock_arrival gclk slow]
+set macro_buffers {}
+set macro_estimates {}
+set index 0
+foreach macro $macros {
+  lassign $macro pin master lead
+  lassign [nearest_tap $pin [expr {$mean_slow - $lead - 20}]] tap estimate distance
+  lassign $tap net driver arrival
+  set buffer [chain_buffer $master clkbuf_macro_$index $net [center [$driver getBBox]]]
+  $pin connect [[$buffer findITerm Y] getNet]
+  lappend macro_buffers $buffer
+  lappend macro_estimates $estimate
+  puts [format "cts: %s behind clkbuf_macro_%d on %s (%.1f ps), %.0f um, %.1f ps estimated" \
+    [[$pin getInst] getName] $index [$net getName] $arrival $distance $estimate]
+  incr index
+}
+
+# Late macros to an earlier tap
+refresh_clock
+set index 0
+foreach macro $macros buffer $macro_buffers estimate $macro_estimates {
+  set error [macro_error $macro slow]
+  if {$error >= 10} {
+    set pin [lindex $macro 0]
+    lassign [nearest_tap $pin [expr {$estimate - $error - 20}]] tap
+    lassign $tap net driver arrival
+    set input [$buffer findITerm A]
+    if {$net ne [$input getNet]} {
+      strip_repeaters $buffer $pin
+      $input disconnect
+      $input connect $net
+      $buffer setLocation {*}[center [$driver getBBox]]
+      puts [format "cts: %s moved to %s (%.1f ps) for %+.1f ps" [$buffer getName] [$net getName] $arrival $error]
+    }
+  }
+}
+
+# Early macros get pads, first at 20 ps each and then at the delay measured
+set pad_master BUFx2_ASAP7_75t_L
+set pads 0
+array set pad_delay {}
+array set pad_count {}
+for {set round 1} {$round <= 2} {incr round} {
+  refresh_clock
+  foreach macro $macros buffer $macro_buffers {
+    set name [$buffer getName]
+    set error [macro_error $macro slow]
+    if {[info exists pad_count($name)] && $pad_count($name)} {
+      set pad_delay($name) [expr {max(5.0, ($error - $last_error($name)) / $pad_count($name))}]
+    } else {
+      set pad_delay($name) 20.0
+    }
+    set last_error($name) $error
+    set pad_count($name) 0
+    if {$error > -10} {
+      continue
+    }
+    set count [expr {int(round(-$error / $pad_delay($name)))}]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [chain_buffer $pad_master clkbuf_pad_$pads $net [center [$buffer getBBox]]]
+      set net [[$pad findITerm Y] getNet]
+      incr pads
+    }
+    $input disconnect
+    $input connect $net
+    set pad_count($name) $count
+    puts [format "cts: round %d, %d pads before %s for %+.1f ps" $round $count $name $error]
+  }
+}
+refresh_clock
+
+# -----------------------------------------------------------------------------
+# Constraints with the built tree
+# -----------------------------------------------------------------------------
+# The port budgets now count from the mean arrival at the top's registers.
+read_constraints
+estimate_parasitics -placement
+corner_slack 4_cts_tree
+report_clock_skew -digits 1
+
+proc macro_balance {} {
+  global macros
+  foreach corner {slow fast} {
+    foreach macro $macros {
+      puts [format "cts: %s %s %+.1f ps from its target" $corner [[[lindex $macro 0] getInst] getName] \
+        [macro_error $macro $corner]]
+    }
+  }
+}
+macro_balance
+
+# -----------------------------------------------------------------------------
+# Timing repair at both corners
+# -----------------------------------------------------------------------------
+# Every input port counts from the mean arrival with a minimum of 0, so the
+# return, passing bus and load-store registers need hold delay at the fast
+# corner, as the partition's broadcast registers do.
+set hold_margin 5
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_db $::env(OUT_ODB)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+stage_report
+macro_balance
+report_clock_latency -include_internal_latency -digits 1
