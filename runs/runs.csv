@@ -43,3 +43,7 @@ top-grt-01,2026-12-24 07:52,uncommitted,tsb_top,global route (stopped),,,,567950
 top-grt-01-place,2026-12-24 08:03,uncommitted,tsb_top,global route (judged),,,,521875,,7025.2,49997,12.8,placed database of top-place-03 judged as top-grt-01; congestion already at placement
 top-grt-01-band,2026-12-24 09:13,uncommitted,tsb_top,global route (judged),-59.1,-2561.6,8.7,386893,,7050.6,49116,12.8,scratch floorplan with the partitions 5.4 um west of the east edge; M6 M7 overflow down to a third; M3 M5 unchanged
 top-finish-01,2026-12-24 07:58,uncommitted,tsb_top,finish (merge trial),,,,,,,,,stand-in partition GDS on an unrouted copy; tsb_part cell merged into 4 instances; missing GDS stops the stage; extraction fails without routes
+part-place-04,2026-12-24 07:46,50de773,tsb_part,place,61.9,0.0,17.3,,,3182.4,21125,39.0,core 122.0 x 114.2 um (37.0% at floorplan); bit slices; kept lane select; fence through repair; chains 8 of up to 550
+top-place-04,2026-12-24 08:05,50de773,tsb_top,place,-88.7,-11641.8,8.4,,,7216.9,50157,12.2,core 228.1 x 541.6 um for the new partition; worst path pass_in_data to the passing bus first stage
+part-cts-05,2026-12-24 07:49,50de773,tsb_part,cts,2.5,0.0,-0.5,,,3604.3,25609,44.2,3491 hold buffers (6625 in part-cts-04); hold WNS at FF; setup skew 187.9 ps at the P1 gates
+part-grt-14,2026-12-24 09:30,0621c23,tsb_part,global route,-533.4,-35737.4,-48.1,5418,,3604.3,25609,44.2,30 iterations with overflow allowed (NDR loop stopped after 37 min); slack before repair; repair reroute stopped after 21 min
