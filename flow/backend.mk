@@ -56,6 +56,11 @@ $(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
 # overflows at the macro blocks' edges (part-grt-14), which the detailed
 # router is left to clear. The route stage then stops on any violation left.
 PART_GRT_OVERFLOW_LIMIT := 6000
+
+# With that overflow the detailed router's violations fell slowly, from
+# 57,880 after its first pass to 48,239 after its third at 3.5 minutes a
+# pass (part-drt-01), so the passes are bounded.
+PART_DRT_END_ITER := 10
 $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
 	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
 		$(PART_DIR)/final_views.*.stamp
@@ -65,7 +70,7 @@ $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
 
 $(PART_ROUTE_STAMP): | $(PART_GRT_STAMP)
 	rm -f $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp $(PART_DIR)/final_views.*.stamp
-	$(call openroad_stage,route.tcl,5_1_global_route.odb,5_route.odb,ROUTE_STEP=detailed)
+	$(call openroad_stage,route.tcl,5_1_global_route.odb,5_route.odb,ROUTE_STEP=detailed DRT_END_ITER=$(PART_DRT_END_ITER))
 	test -s $(PART_DIR)/5_route.odb
 	touch $@
 

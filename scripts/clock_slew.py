@@ -12,8 +12,8 @@ import argparse
 import json
 import sys
 
-from flat_timing import (SCRIPTS, InputError, add_design_arguments, gather_sessions, link_check,
-                         load_findings, read_results, run_sessions, split_pair)
+from flat_timing import (SCRIPTS, InputError, add_design_arguments, load_findings,
+                         prepare_sessions, read_results, run_sessions, split_pair)
 
 # Sign-off's clock slew figure for ASAP7, at the typical corner
 DEFAULT_LIMITS = ["typical=60"]
@@ -93,20 +93,11 @@ def main():
 
     try:
         limits = read_limits(args.limit or DEFAULT_LIMITS)
-        sessions, missing, linkable = gather_sessions(args, tag)
-    except (InputError, OSError) as error:
+    except InputError as error:
         print(f"{tag} FAIL {error}")
         sys.exit(1)
-    args.work.mkdir(parents=True, exist_ok=True)
-
-    failures = [f"missing input: {text}" for text in missing]
-    if missing:
-        if linkable:
-            failures += link_check(sessions, args, tag)
-        for failure in failures:
-            print(f"{tag} FAIL {failure}")
-        print(f"{tag} FAIL, {len(failures)} findings")
-        sys.exit(1)
+    sessions = prepare_sessions(args, tag)
+    failures = []
 
     rows = []
     outcomes = run_sessions(sessions, args, SCRIPTS / "clock_slew.tcl")

@@ -309,6 +309,26 @@ def link_check(sessions, args, tag):
 # -----------------------------------------------------------------------------
 # Timing
 # -----------------------------------------------------------------------------
+def prepare_sessions(args, tag):
+    """Sessions of a run, or exit with every missing input reported."""
+    try:
+        sessions, missing, linkable = gather_sessions(args, tag)
+    except (InputError, OSError) as error:
+        print(f"{tag} FAIL {error}")
+        sys.exit(1)
+    args.work.mkdir(parents=True, exist_ok=True)
+
+    failures = [f"missing input: {text}" for text in missing]
+    if missing:
+        if linkable:
+            failures += link_check(sessions, args, tag)
+        for failure in failures:
+            print(f"{tag} FAIL {failure}")
+        print(f"{tag} FAIL, {len(failures)} findings")
+        sys.exit(1)
+    return sessions
+
+
 def judge(session, fields):
     failures = []
     row = {"mode": session["mode"], "corner": session["corner"]}
@@ -375,21 +395,8 @@ def main():
     args = parser.parse_args()
     tag = "FLAT_TIMING"
 
-    try:
-        sessions, missing, linkable = gather_sessions(args, tag)
-    except (InputError, OSError) as error:
-        print(f"{tag} FAIL {error}")
-        sys.exit(1)
-    args.work.mkdir(parents=True, exist_ok=True)
-
-    failures = [f"missing input: {text}" for text in missing]
-    if missing:
-        if linkable:
-            failures += link_check(sessions, args, tag)
-        for failure in failures:
-            print(f"{tag} FAIL {failure}")
-        print(f"{tag} FAIL, {len(failures)} findings")
-        sys.exit(1)
+    sessions = prepare_sessions(args, tag)
+    failures = []
 
     rows = []
     outcomes = run_sessions(sessions, args, SCRIPTS / "flat_timing.tcl",

@@ -99,11 +99,17 @@ if {$step eq "global"} {
     puts "Error: $::env(IN_ODB) holds no global routes"
     exit 1
   }
+  # A level may bound the router's passes. The database is then written with
+  # whatever violations remain, and they are counted below.
   set violations_file $::env(RUN_DIR)/5_route.drc.rpt
+  set passes {}
+  if {[info exists ::env(DRT_END_ITER)]} {
+    set passes [list -droute_end_iter $::env(DRT_END_ITER)]
+  }
   detailed_route \
     -output_drc $violations_file \
     -drc_report_iter_step 10 \
-    -verbose 1
+    -verbose 1 {*}$passes
 
   # Router markers left after the last pass
   set violations 0

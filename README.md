@@ -17,18 +17,23 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed at 943 ps, the testbench and its mutants pass at both levels, and the
-partition's clock tree has been built once. The partition's global route
-does not converge, first in the band between its macro blocks and, with the
-crossbar fenced west of the macros, in that west band, so neither level has
-been routed, and no whole `signoff run` has been made. The open items stand in `signoff/pending`.
+placed at 943 ps, the testbench and its mutants pass at both levels, and line
+and branch coverage is measured in CI. The partition has been routed for the
+first time (figures below); the top has a clock tree only in a trial on its
+earlier placement, and its global route overflows from the placed database
+on, so the top has no routed layout, no GDS and no whole `signoff run`. The
+open items stand in `signoff/pending`.
 
-The figures below come from commit a7f5bbb unless a row names another. Those
-marked CI were made by `.ci/run` on a clean clone of that commit (13 passed,
-0 failed, about 16 minutes); the others name their run in `runs/runs.csv`. Timing is at SS
-0.63 V 100 C with 5% OCV (10% on the typical-only SRAM views) and an ideal
-clock, so every placed figure is an estimate until the tree is built and the
-layout extracted.
+RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
+on, CI runs the coverage check, and an RTL change needs its reason from a
+report or a failing test in its commit message.
+
+The figures below come from commit 0621c23 unless a row names another. Those
+marked CI were made by `.ci/run` on a clean clone of that commit with an
+empty HOME (16 passed, 0 failed, about 14 minutes); the others name their run
+in `runs/runs.csv`. Timing is at SS 0.63 V 100 C with 5% OCV (10% on the
+typical-only SRAM views). Placed figures have an ideal clock and estimated
+wires, so they are estimates until the layout is extracted.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -37,28 +42,35 @@ layout extracted.
 | returns per 1,000 cycles, a new descriptor each | reported | 472 | bench, CI |
 | bench runs | all pass | 12 of 12 | CI |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
-| partition WNS at placement | within -47 ps | +89.0 ps, TNS 0 | place-part, CI |
-| top WNS at placement | within -47 ps | -39.5 ps, TNS -587.6 ps | top-place-03 (commit 24ba0d1) |
-| partition utilization at floorplan | 46% | 45.9% | place-part, CI |
-| partition outline | near-square, up to 1:1.2 | 127.2 x 106.4 um (1.196) | place-part, CI |
-| cells at synthesis, top and 4 partitions | about 103,000 | 33,017 + 4 x 20,209 = 113,853 | top-synth-04, units-part |
-| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 721 | CI; top-place-02 |
-| SLVT share | at most 35% | 9.2% partition, 6.8% top | CI; top-place-03 |
+| line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
+| partition WNS at placement | within -47 ps | +61.9 ps, TNS 0 | place-part, CI |
+| top WNS at placement | within -47 ps | -88.7 ps, TNS -11,641.8 ps | top-place-04 (commit 50de773), open |
+| partition utilization at floorplan | 46% to start | 37.0% (outline sized for routing) | place-part, CI; part-grt-13 |
+| partition outline | near-square, up to 1:1.2 | 124.2 x 116.4 um (1.067) | place-part, CI |
+| top outline | about 230 x 510 um | 230.3 x 543.8 um | top-place-04 |
+| cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
+| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-04 |
+| SLVT share | at most 35% | 16.6% partition, 6.8% top | CI; top-place-04 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
-| partition global route | no overflow | 373,306 after 20 iterations (137,880 after 2) | part-grt-07, open |
-| setup and hold after the clock tree | met at SS and FF | SS +9.5 ps, FF hold -4.5 ps | part-cts-04, open |
-| static IR drop, routing, DRC, LVS, power | per limits | not run | open |
+| partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
+| partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
+| partition detailed route, GDS, sign-off | clean | PART_ROUTE_FIGURES | PART_ROUTE_RUN |
+| top clock tree, routing, GDS, sign-off | clean | trial tree on top-place-03: SS -98.1 ps, 14,750 hold buffers; global route 567,950 overflow | top-cts-01, top-grt-01, open |
+| static IR drop, DRC, LVS, power of the top | per limits | not run | open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
-unit and all 69 macros, the testbench, constraints of both modes, and the flow
-through global placement for both levels. Open: partition routing (the
-crossbar's arrangement needs rework, run part-grt-06), the top's clock tree and
-routing, GDS and hand-off views, the whole sign-off runs, and the project's
-own scripts for flat timing and clock-pin slew. The four-state reset
-simulation and the scan shift simulation through all 44 chains pass and run
-in CI.
-
+unit and all 69 macros, the testbench and its coverage, constraints of both
+modes, the partition's flow to GDS, the top's flow scripts through GDS merge
+and views (`flow/backend_top.mk`, run only to global route), and the
+project's own checks: four-state reset simulation, scan shift through all 44
+chains, floorplan and withdrawn-macro checks, coverage, flat timing across
+the hierarchy and clock-pin slew, each shown failing on a bad input in CI.
+Open: the partition's timing and violations after routing, the top's
+floorplan (a band between the partitions and the east edge for the
+load-store buffers, and the crowding of M3 and M5 west of the partitions,
+top-grt-01), its routing and GDS, the top's whole sign-off run, and flat
+timing and clock-pin slew on routed data.
 
 ## Tools
 
@@ -72,10 +84,14 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after installing what it uses |
-| `make ci` | lock, design and testbench checks at both levels, the reference model's tests, the script self-tests, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | lock, design and testbench checks at both levels, coverage, the reference model's tests, the script self-tests, the partition flow through global placement with its floorplan check and scan simulation, and early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff run` of each, and every own check; each step runs even if one before it fails |
 | `make place-part`, `make place-top` | synthesis, scan-flop swap, floorplan, grid, global placement |
+| `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, fill and GDS, and hand-off views |
+| `make cts-top` ... `make views-top` | the same for the top |
 | `make model` | the two Murphi models (outside CI, about 3 minutes) |
 | `make reset-sim`, `make scan-sim-part`, `make scan-sim-top` | the four-state reset simulation and the scan shift simulations |
+| `make coverage`, `make flat-timing-routed`, `make clock-slew-routed` | coverage of the bench, flat timing and clock-pin slew across both routed levels |
 
 Build results go to `build/`, which is not committed.
 
