@@ -1,6 +1,6 @@
-=================================================
+==================================================
 part-drt-01: first detailed route of the partition
-=================================================
+==================================================
 
 1. Run
 ======
@@ -22,9 +22,10 @@ Pass      Violations
 1         46,284
 2         48,239
 4         38,715
+9         31,452
 ========  ===========
 
-A pass took about nine minutes at the end.
+A pass took about nine minutes at the end, and the last pass had started.
 
 3. Diagnosis
 ============

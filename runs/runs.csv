@@ -47,4 +47,4 @@ part-place-04,2026-12-24 07:46,50de773,tsb_part,place,61.9,0.0,17.3,,,3182.4,211
 top-place-04,2026-12-24 08:05,50de773,tsb_top,place,-88.7,-11641.8,8.4,,,7216.9,50157,12.2,core 228.1 x 541.6 um for the new partition; worst path pass_in_data to the passing bus first stage
 part-cts-05,2026-12-24 07:49,50de773,tsb_part,cts,2.5,0.0,-0.5,,,3604.3,25609,44.2,3491 hold buffers (6625 in part-cts-04); hold WNS at FF; setup skew 187.9 ps at the P1 gates
 part-grt-14,2026-12-24 09:30,0621c23,tsb_part,global route,-533.4,-35737.4,-48.1,5418,,3604.3,25609,44.2,30 iterations with overflow allowed (NDR loop stopped after 37 min); slack before repair; repair reroute stopped after 21 min
-part-drt-01,2026-12-24 11:49,8664299,tsb_part,detailed route (in progress),,,,5418,38715,3604.3,25609,44.2,violations after pass 4 of 10; 9 min a pass; no routed database in this commit
+part-drt-01,2026-12-24 11:49,8664299,tsb_part,detailed route (in progress),,,,5418,31452,3604.3,25609,44.2,31452 violations after pass 9 of 10; 9 min a pass; no routed database in this commit

@@ -54,7 +54,7 @@ wires, so they are estimates until the layout is extracted.
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
 | partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
-| partition detailed route, GDS, sign-off | clean | 57,880 router violations after the first pass, 48,239 after the third; bounded to eleven passes; no GDS or whole run in this commit | part-drt-01, open |
+| partition detailed route, GDS, sign-off | clean | 57,880 router violations after the first pass, 31,452 after the tenth; bounded to eleven passes; no GDS or whole run in this commit | part-drt-01, open |
 | top clock tree, routing, GDS, sign-off | clean | trial tree on top-place-03: SS -98.1 ps, 14,750 hold buffers; global route 567,950 overflow | top-cts-01, top-grt-01, open |
 | static IR drop, DRC, LVS, power of the top | per limits | not run | open |
 
