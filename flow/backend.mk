@@ -58,9 +58,10 @@ $(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
 PART_GRT_OVERFLOW_LIMIT := 6000
 
 # With that overflow the detailed router's violations fell slowly, from
-# 57,880 after its first pass to 48,239 after its third at 3.5 minutes a
-# pass (part-drt-01), so the passes are bounded.
+# 57,880 after its first pass to 31,452 after its tenth (part-drt-01), so the
+# passes are bounded.
 PART_DRT_END_ITER := 10
+
 $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
 	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
 		$(PART_DIR)/final_views.*.stamp
