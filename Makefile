@@ -52,7 +52,7 @@ early-part: place-part
 
 early-top: synth-top
 	$(SIGNOFF) run signoff/tsb_top.toml -j $(THREADS) --early $(TOP_SYNTH_V) \
-	  --out $(BUILD)/signoff/early_top
+	  -D part_views=$(patsubst $(FLOW_ROOT)/%,%,$(PART_VIEWS)) --out $(BUILD)/signoff/early_top
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -427,11 +427,14 @@ the partitions' west band arrive late from pins.
 9.1 Top
 -------
 
-The top is 230.3 um wide and 543.8 um tall (run top-place-04). The four
+The top is 230.3 um wide and 543.8 um tall (run top-place-05). The four
 partitions stand in one column on the east side, ``u_part0`` at the north,
-with their east edges on the top's east edge so that each partition's
-load-store pins face their top ports. The top logic fills a west column. The
-regions are listed below.
+with their east edges 5.4 um from the core's east edge, so that each
+partition's load-store pins face their top ports across a band that holds
+the ports' buffers. With the partitions flush with the edge, those buffers
+stood up to 50 um along the edge from their pins and each bit ran twice
+along it (run top-grt-01). The top logic fills a west column. The regions
+are listed below.
 
 ======================  ===============  =================================================
 Region                  Size (um)        Contents
@@ -443,10 +446,11 @@ partition column        124.2 x 501.5    four partitions of 124.2 x 116.4 um and
 south band              124.2 x 20.1     passing bus second stage, below ``u_part3``
 west channel            12 x 501.5       broadcast repeaters along the partitions' west
                                          edges
-west column             91.9 x 541.6     top logic and its five macros
+west column             86.5 x 541.6     top logic and its five macros
+east band               5.4 x 501.5      load-store port buffers
 ======================  ===============  =================================================
 
-The core is 91.9 + 12 + 124.2 = 228.1 um wide and
+The core is 86.5 + 12 + 124.2 + 5.4 = 228.1 um wide and
 20.1 + 4 x 116.4 + 3 x 12 + 20.1 = 541.6 um tall, with a 1.08 um margin. The
 plan's 510 um grew with the partition, whose outline was set for routing
 (section 9.2).
@@ -476,6 +480,15 @@ about 390 um of cell row in each channel, three rows of its length. The rest
 of the 12 um, the specification's maximum, holds the partitions' margins and
 the vias from M7 down to the repeaters, spread so that each wire drops near
 its own track.
+
+Left free, the placer pulled the two stages towards each other into the
+strip west of the partition column, and the inputs took six repeaters (run
+top-place-04). Each passing bus register is therefore held at its own pin
+before global placement, in 16 rows along the north or south edge, and only
+legalization moves it. Since the cells fill only 12% of the free core, the
+top is placed at a target density of 0.35 with routability-driven global
+placement, and global routing keeps back 30% of M2, 25% of M3 and 10% of
+M4 to M7 (run top-place-05).
 
 9.2 Partition
 -------------

@@ -20,7 +20,11 @@ PART_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS)
 PART_FINAL_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/load.tcl,\
 	$(PART_FINISH_KEY) $(PART_VIEW_CORNERS))
 
+PART_CTS_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/load.tcl,\
+	$(PART_CTS_KEY) $(PART_VIEW_CORNERS))
+
 PART_CTS_STAMP    := $(PART_DIR)/cts.$(PART_CTS_KEY).stamp
+PART_CTS_VIEWS_STAMP := $(PART_DIR)/cts_views.$(PART_CTS_VIEWS_KEY).stamp
 PART_GRT_STAMP    := $(PART_DIR)/grt.$(PART_GRT_KEY).stamp
 PART_ROUTE_STAMP  := $(PART_DIR)/route.$(PART_ROUTE_KEY).stamp
 PART_FINISH_STAMP := $(PART_DIR)/finish.$(PART_FINISH_KEY).stamp
@@ -29,13 +33,15 @@ PART_FINAL_VIEWS_STAMP := $(PART_DIR)/final_views.$(PART_FINAL_VIEWS_KEY).stamp
 # Files that sign-off and the top read
 PART_FINAL       := $(PART_DIR)/final
 PART_FINAL_VIEWS := $(PART_FINAL)/views
+PART_CTS_VIEWS   := $(PART_DIR)/cts_views
 
 # One openroad stage: script, input database, output database, log.
 openroad_stage = $(call run_logged,$(PART_ENV) IN_ODB=$(PART_DIR)/$(2) OUT_ODB=$(PART_DIR)/$(3) $(4) \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(1),$(PART_DIR)/$(basename $(3)).log)
 
-.PHONY: cts-part grt-part route-part finish-part views-part
+.PHONY: cts-part cts-views-part grt-part route-part finish-part views-part
 cts-part:    $(PART_CTS_STAMP)
+cts-views-part: $(PART_CTS_VIEWS_STAMP)
 grt-part:    $(PART_GRT_STAMP)
 route-part:  $(PART_ROUTE_STAMP)
 finish-part: $(PART_FINISH_STAMP)
@@ -101,16 +107,30 @@ $(PART_FINISH_STAMP): | $(PART_ROUTE_STAMP)
 # Hand-off views
 # -----------------------------------------------------------------------------
 # One session a corner, each with only that corner's Liberty loaded.
+# Arguments: input database, view folder, extra settings.
+define part_views
+	mkdir -p $(2)
+	for corner in $(PART_VIEW_CORNERS); do \
+	  sed "s/_SS_/_$${corner}_/" $(PART_DIR)/libraries.txt > $(2)/libraries_$$corner.txt; \
+	  $(call run_logged,$(PART_ENV) LIBRARY_LIST=$(2)/libraries_$$corner.txt VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(2) IN_ODB=$(PART_DIR)/$(1) $(3) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/views.tcl,$(2)/views_$$corner.log) || exit 1; \
+	  test -s $(2)/tsb_part_$$corner.lib || exit 1; \
+	done
+endef
+
+# The top's clock tree and routing are balanced against the partition's
+# clock tree database, so that the top need not wait for the partition's
+# detailed route. Its insertion delay differs from the routed partition's,
+# which flat timing and the top's whole run on the final views measure.
+$(PART_CTS_VIEWS_STAMP): | $(PART_CTS_STAMP)
+	rm -f $(PART_DIR)/cts_views.*.stamp
+	$(call part_views,4_cts.odb,$(PART_CTS_VIEWS),VIEW_PARASITICS=placement)
+	touch $@
+
 $(PART_FINAL_VIEWS_STAMP): | $(PART_FINISH_STAMP)
 	rm -f $(PART_DIR)/final_views.*.stamp
-	mkdir -p $(PART_FINAL_VIEWS)
-	for corner in $(PART_VIEW_CORNERS); do \
-	  sed "s/_SS_/_$${corner}_/" $(PART_DIR)/libraries.txt > $(PART_FINAL_VIEWS)/libraries_$$corner.txt; \
-	  $(call run_logged,$(PART_ENV) LIBRARY_LIST=$(PART_FINAL_VIEWS)/libraries_$$corner.txt VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(PART_FINAL_VIEWS) IN_ODB=$(PART_DIR)/6_final.odb \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/views.tcl,$(PART_FINAL_VIEWS)/views_$$corner.log) || exit 1; \
-	  test -s $(PART_FINAL_VIEWS)/tsb_part_$$corner.lib || exit 1; \
-	done
+	$(call part_views,6_final.odb,$(PART_FINAL_VIEWS))
 	test -s $(PART_FINAL_VIEWS)/tsb_part.lef
 	cp $(PART_SDC) $(PART_FINAL_VIEWS)/tsb_part_func.sdc
 	cp $(FLOW_ROOT)/constraints/tsb_part_shift.sdc $(PART_FINAL_VIEWS)/tsb_part_shift.sdc

@@ -12,9 +12,21 @@
 # -----------------------------------------------------------------------------
 TOP_VIEW_CORNERS := SS TT FF
 
-TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMON),$(TOP_PLACE_KEY))
-TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY))
-TOP_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_GRT_KEY))
+TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMON),$(TOP_PLACE_KEY) $(PART_CTS_VIEWS_KEY))
+# Global routing keeps back more of M2 and M3, where pin access crowds, and
+# less of M4 to M7. With a quarter kept back on every layer the placed
+# database overflowed by 237,029 after two iterations; with these, by 27,801
+# after ten (top-place-05). Each iteration takes about three minutes here, so
+# they are bounded, and the overflow left goes to the detailed router, whose
+# passes are bounded as well.
+TOP_GRT_ADJUSTMENTS    := M2 0.3 M3 0.25 M4-M7 0.1
+TOP_GRT_ITERATIONS     := 10
+TOP_GRT_OVERFLOW_LIMIT := 40000
+TOP_DRT_END_ITER       := 2
+
+TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
+	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT))
+TOP_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_GRT_KEY) $(TOP_DRT_END_ITER))
 TOP_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(TOP_ROUTE_KEY) $(PART_FINISH_KEY))
 TOP_FINAL_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views_top.tcl $(FLOW_SCRIPTS)/load.tcl,\
 	$(TOP_FINISH_KEY) $(TOP_VIEW_CORNERS))
@@ -33,10 +45,11 @@ PART_FINAL_GDS  := $(PART_FINAL)/tsb_part.gds
 # -----------------------------------------------------------------------------
 # Libraries of the back-end stages
 # -----------------------------------------------------------------------------
-# load_corners.tcl finds each fast Liberty by the pattern _SS_ in its path.
-# The partition's views (tsb_part_SS.lib) lack it, and the fast corner would
-# time the partition with its slow view, so the stages read the views through
-# links whose names carry the pattern.
+# The back-end stages time the partition by its clock tree views (see
+# backend.mk). load_corners.tcl finds each fast Liberty by the pattern _SS_
+# in its path. The views' names (tsb_part_SS.lib) lack it, and the fast
+# corner would time the partition with its slow view, so the stages read the
+# views through links whose names carry the pattern.
 TOP_CORNER_VIEWS := $(TOP_DIR)/corner_views
 TOP_BACKEND_LIST := $(TOP_DIR)/libraries_backend.txt
 
@@ -45,8 +58,8 @@ define top_backend_list
 	while read -r path; do \
 	  case $$path in \
 	    */tsb_part_SS.lib) \
-	      ln -sf $$path $(TOP_CORNER_VIEWS)/tsb_part_SS_view.lib; \
-	      ln -sf $${path%_SS.lib}_FF.lib $(TOP_CORNER_VIEWS)/tsb_part_FF_view.lib; \
+	      ln -sf $(PART_CTS_VIEWS)/tsb_part_SS.lib $(TOP_CORNER_VIEWS)/tsb_part_SS_view.lib; \
+	      ln -sf $(PART_CTS_VIEWS)/tsb_part_FF.lib $(TOP_CORNER_VIEWS)/tsb_part_FF_view.lib; \
 	      echo $(TOP_CORNER_VIEWS)/tsb_part_SS_view.lib;; \
 	    *) echo $$path;; \
 	  esac; \
@@ -70,7 +83,7 @@ views-top:  $(TOP_FINAL_VIEWS_STAMP)
 # -----------------------------------------------------------------------------
 # Clock tree and routing
 # -----------------------------------------------------------------------------
-$(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
+$(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP) $(PART_CTS_VIEWS_STAMP)
 	rm -f $(TOP_DIR)/cts.*.stamp $(TOP_DIR)/grt.*.stamp $(TOP_DIR)/route.*.stamp \
 		$(TOP_DIR)/finish.*.stamp $(TOP_DIR)/final_views.*.stamp
 	$(top_backend_list)
@@ -78,20 +91,22 @@ $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	test -s $(TOP_DIR)/4_cts.odb
 	touch $@
 
-# Global routing stops the flow on overflow, and on setup too far missed to
-# route.
+# Global routing stops the flow on overflow above the limit.
 $(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
 	rm -f $(TOP_DIR)/grt.*.stamp $(TOP_DIR)/route.*.stamp $(TOP_DIR)/finish.*.stamp \
 		$(TOP_DIR)/final_views.*.stamp
 	$(top_backend_list)
-	$(call top_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global)
+	$(call top_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global \
+		GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
+		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT))
 	test -s $(TOP_DIR)/5_1_global_route.odb
 	touch $@
 
 $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 	rm -f $(TOP_DIR)/route.*.stamp $(TOP_DIR)/finish.*.stamp $(TOP_DIR)/final_views.*.stamp
 	$(top_backend_list)
-	$(call top_stage,route.tcl,5_1_global_route.odb,5_route.odb,ROUTE_STEP=detailed)
+	$(call top_stage,route.tcl,5_1_global_route.odb,5_route.odb,ROUTE_STEP=detailed \
+		GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" DRT_END_ITER=$(TOP_DRT_END_ITER))
 	test -s $(TOP_DIR)/5_route.odb
 	touch $@
 

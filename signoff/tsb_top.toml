@@ -6,6 +6,12 @@
 include = "signoff/tsb_top.limits.toml"
 design  = "designs/tsb_top.json"
 
+# The partition's views: those of its routed database for the whole run. The
+# early run, which CI makes before the partition is routed, reads the views
+# of its placed database (-D part_views=build/flow/tsb_part/views).
+[vars]
+part_views = "build/flow/tsb_part/final/views"
+
 [files]
 synth = "build/flow/tsb_top/synth/tsb_top.v"
 odb   = "build/flow/tsb_top/final/tsb_top.odb"
@@ -29,9 +35,9 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "tsb_part"
-lef  = "build/flow/tsb_part/views/tsb_part.lef"
+lef  = "$part_views/tsb_part.lef"
 gds  = "build/flow/tsb_part/final/tsb_part.gds"
-lib  = { slow = "build/flow/tsb_part/views/tsb_part_SS.lib", typical = "build/flow/tsb_part/views/tsb_part_TT.lib", fast = "build/flow/tsb_part/views/tsb_part_FF.lib" }
+lib  = { slow = "$part_views/tsb_part_SS.lib", typical = "$part_views/tsb_part_TT.lib", fast = "$part_views/tsb_part_FF.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

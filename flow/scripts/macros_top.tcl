@@ -26,8 +26,11 @@ proc master_size {master_name} {
 # -----------------------------------------------------------------------------
 # Partition column
 # -----------------------------------------------------------------------------
-# The column is centred between the passing bus bands, and every copy keeps
-# its east edge on the core's east edge, facing the load-store pins.
+# The column is centred between the passing bus bands. Every copy keeps its
+# east edge partition_east_band from the core's east edge, facing the
+# load-store pins: the band holds those ports' buffers, which otherwise stood
+# up to 50 um along the edge from their pins and ran each bit twice along it
+# (top-grt-01).
 set partitions [instances_of $partition_master]
 if {[llength $partitions] != 4} {
   puts "Error: [llength $partitions] $partition_master instances, expected 4"
@@ -40,7 +43,8 @@ if {$band_height < 4 * $macro_halo} {
   puts "Error: the partition column leaves no passing bus bands"
   exit 1
 }
-set part_x [expr {$core_x1 - $part_width}]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set part_x [expr {$site_width * floor(($core_x1 - $part_width - $partition_east_band) / $site_width + 1e-6)}]
 set part_y [expr {$core_y1 - $band_height - $part_height}]
 foreach name $partitions {
   place_macro -macro_name $name -location [list $part_x $part_y] -orientation R0
@@ -55,7 +59,7 @@ foreach name $partitions {
 # west column is mirrored so that both columns' pins face the inner channel.
 set staging [instances_of $staging_master]
 lassign [master_size $staging_master] stage_width stage_height
-set column_x1   [expr {$core_x1 - $part_width - $partition_channel}]
+set column_x1   [expr {$part_x - $partition_channel}]
 set group_width [expr {2 * $stage_width + $staging_channel}]
 set group_x     [expr {$core_x0 + ($column_x1 - $core_x0 - $group_width) / 2.0}]
 set channel_y   [expr {$core_y1 - $band_height - 2 * $part_height - 1.5 * $partition_channel}]

@@ -148,13 +148,31 @@ proc hold_cell {inst row x} {
   $inst setPlacementStatus FIRM
 }
 
+# Row grid and the rows' occupants, shared by the slice and band registers.
+# Cells already in the rows (taps, port buffers) are kept clear of.
+proc init_row_grid {} {
+  global block core core_y0 site_w row_h rows row_orient taken
+  set core    [$block getCoreArea]
+  set core_y0 [$core yMin]
+  set site_w  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_h   [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows    [expr {[$core dy] / $row_h}]
+  array unset row_orient
+  foreach row_db [$block getRows] {
+    set row_orient([expr {([lindex [$row_db getOrigin] 1] - $core_y0) / $row_h}]) [$row_db getOrient]
+  }
+  array unset taken
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend taken([expr {([$box yMin] - $core_y0) / $row_h}]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 set slot_insts {}
 if {[llength [info procs flop_slot]]} {
-  set core      [$block getCoreArea]
-  set core_y0   [$core yMin]
-  set site_w    [[[lindex [$block getRows] 0] getSite] getWidth]
-  set row_h     [[[lindex [$block getRows] 0] getSite] getHeight]
-  set rows      [expr {[$core dy] / $row_h}]
+  init_row_grid
   set band_x0   [$core xMin]
   set band_x1   [$core xMax]
   foreach inst [$block getInsts] {
@@ -169,19 +187,6 @@ if {[llength [info procs flop_slot]]} {
     if {$slot ne ""} {
       lappend slots [list $inst {*}$slot]
       set lanes [expr {max($lanes, [lindex $slot 1] + 1)}]
-    }
-  }
-  array unset row_orient
-  foreach row_db [$block getRows] {
-    set row_orient([expr {([lindex [$row_db getOrigin] 1] - $core_y0) / $row_h}]) [$row_db getOrient]
-  }
-
-  # Cells already in the band's rows (taps, port buffers) are kept clear of.
-  array unset taken
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend taken([expr {([$box yMin] - $core_y0) / $row_h}]) [list [$box xMin] [$box xMax]]
     }
   }
 
@@ -204,14 +209,63 @@ if {[llength [info procs flop_slot]]} {
 }
 
 # -----------------------------------------------------------------------------
+# Band registers
+# -----------------------------------------------------------------------------
+# A level whose settings define band_pin has each register that it names held
+# under or over the pin that band_pin gives, in band_rows rows along that
+# pin's edge, before global placement and while it runs. Left free, the
+# passing bus's two stages were pulled towards each other, into the strip
+# west of the partition column, and its inputs took six repeaters (top-place-04).
+if {[llength [info procs band_pin]]} {
+  init_row_grid
+  set band_x0 [$core xMin]
+  set band_x1 [$core xMax]
+  set band_count 0
+  array unset band_index
+  foreach inst [$block getInsts] {
+    set pin_name [band_pin [$inst getName]]
+    if {$pin_name eq ""} {
+      continue
+    }
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      puts "Error: band_pin gives $pin_name for [$inst getName], which is no port"
+      exit 1
+    }
+    lassign [$bterm getFirstPinLocation] located pin_x pin_y
+    if {!$located} {
+      puts "Error: $pin_name is not placed"
+      exit 1
+    }
+    # Rows counted from the pin's edge, one after another for each edge.
+    set north [expr {$pin_y > [$core yMin] + [$core dy] / 2}]
+    set k [expr {[info exists band_index($north)] ? $band_index($north) : 0}]
+    set band_index($north) [expr {$k + 1}]
+    set offset [expr {1 + $k % $band_rows}]
+    set row [expr {$north ? $rows - 1 - $offset : $offset}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$band_x0 + int(($pin_x - $width / 2 - $band_x0) / $site_w) * $site_w}]
+    set x [free_spot $row [expr {max($band_x0, min($x, $band_x1 - $width))}] $width]
+    if {$x eq ""} {
+      puts "Error: no room for [$inst getName] in row $row"
+      exit 1
+    }
+    hold_cell $inst $row $x
+    lappend slot_insts $inst
+    incr band_count
+  }
+  puts "place: $band_count registers held at their pins' edges"
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # The scan enable tree is built by location below. Until then no repair may
 # buffer its net, or it strings the enable through a chain of buffers.
 set_dont_touch [get_nets -of_objects [get_pins */SE]]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}[expr {[info exists place_routability] && $place_routability ? {-routability_driven} : {}}] -density $place_density
 
-# The slice registers may move again in legalization and repair.
+# The slice and band registers may move again in legalization and repair.
 foreach inst $slot_insts {
   $inst setPlacementStatus PLACED
 }

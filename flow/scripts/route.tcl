@@ -11,7 +11,15 @@ source $::env(LEVEL_DIR)/settings.tcl
 set step $::env(ROUTE_STEP)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# A level may give its own adjustment per layer range (GRT_ADJUSTMENTS, pairs
+# of layers and share); the default keeps back a quarter of every layer.
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+}
 
 if {$step eq "global"} {
 
@@ -32,7 +40,8 @@ if {$step eq "global"} {
 
   set congestion $::env(RUN_DIR)/5_1_global_route.congestion.rpt
   pin_access
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion -verbose
+  set grt_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
+  global_route -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion -verbose
   set overflow 0
   if {[file exists $congestion]} {
     set report [open $congestion]

@@ -1,6 +1,6 @@
 # =============================================================================
 # views.tcl
-# Hand-off views of the routed partition, one corner
+# Hand-off views of the partition, one corner
 # =============================================================================
 
 # The make target runs this once a corner, with only that corner's Liberty
@@ -28,9 +28,15 @@ if {$corner eq "SS"} {
 # -----------------------------------------------------------------------------
 # Parasitics and timing view
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+# Views of the clock tree database, which the top's back end reads before the
+# partition is routed, are timed on placement estimates and carry no SPEF.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+}
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_checks -path_delay min_max -format end -digits 1 > $views/${design}_$corner.timing.rpt

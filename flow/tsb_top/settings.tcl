@@ -35,12 +35,14 @@ set pin_sides {
 # Macros
 # -----------------------------------------------------------------------------
 # The partitions stand in one column against the east edge, u_part0 at the
-# north, with a plain channel between copies. The staging macros form a 2x2
+# north, with a plain channel between copies and a band on the east edge
+# for the load-store port buffers. The staging macros form a 2x2
 # group with an inner channel, level with the channel between u_part1 and
 # u_part2. The descriptor macro sits at the north end under the return pins.
 set macro_script      macros_top.tcl
 set partition_master  tsb_part
 set partition_channel 12.0
+set partition_east_band 5.4
 set staging_master    fakeram7_64x256
 set staging_channel   10.8
 set descriptor_master fakeram7_128x64
@@ -78,7 +80,13 @@ set pdn_macro_grids {
 # -----------------------------------------------------------------------------
 set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25
-set place_density     0.60
+# The standard cells fill about 12% of the free core (top-place-04), and the
+# top's overflow came from wiring, not cells: the placer packed the return
+# intake, pick and broadcast drivers to 60% in the middle of the west column.
+# A lower target density spreads them, and routability-driven placement
+# inflates cells where the routing estimate is crowded.
+set place_density     0.35
+set place_routability 1
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -109,3 +117,23 @@ set scan_enable_buffers     {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_
 set scan_enable_leaf_fanout 24
 set scan_enable_fanout      12
 set scan_enable_root_fanout 12
+
+# -----------------------------------------------------------------------------
+# Passing bus bands
+# -----------------------------------------------------------------------------
+# Each passing bus register is held at its pin before global placement: the
+# first stage in band_rows rows under the north pins, the second over the
+# south pins. The data between the stages then runs over the partitions, on
+# M6 and M7, which the partitions leave free. band_pass_group is the RTL's
+# GATE_BITS, the register group behind one clock gate.
+set band_rows       16
+set band_pass_group 128
+proc band_pin {name} {
+  global band_pass_group
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^u_pass_bus\.gen_group\[(\d+)\]\.stage([12])_data\[(\d+)\]} $plain -> group stage bit]} {
+    set index [expr {$group * $band_pass_group + $bit}]
+    return [expr {$stage == 1 ? "pass_in_data\[$index\]" : "pass_out_data\[$index\]"}]
+  }
+  return ""
+}
