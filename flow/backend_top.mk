@@ -17,12 +17,14 @@ TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMO
 # less of M4 to M7. With a quarter kept back on every layer the placed
 # database overflowed by 237,029 after two iterations; with these, by 27,801
 # after ten (top-place-05). Each iteration takes about three minutes here, so
-# they are bounded, and the overflow left goes to the detailed router, whose
-# passes are bounded as well.
+# they are bounded, and the overflow left goes to the detailed router. Its
+# passes are bounded to the first, so that this first pass of the top reaches
+# GDS and a whole sign-off run in one session; the violations it leaves are
+# counted in the stage's log and in sign-off.
 TOP_GRT_ADJUSTMENTS    := M2 0.3 M3 0.25 M4-M7 0.1
 TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
-TOP_DRT_END_ITER       := 2
+TOP_DRT_END_ITER       := 0
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
 	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT))

@@ -48,5 +48,5 @@ top-place-04,2026-12-24 08:05,50de773,tsb_top,place,-88.7,-11641.8,8.4,,,7216.9,
 part-cts-05,2026-12-24 07:49,50de773,tsb_part,cts,2.5,0.0,-0.5,,,3604.3,25609,44.2,3491 hold buffers (6625 in part-cts-04); hold WNS at FF; setup skew 187.9 ps at the P1 gates
 part-grt-14,2026-12-24 09:30,0621c23,tsb_part,global route,-533.4,-35737.4,-48.1,5418,,3604.3,25609,44.2,30 iterations with overflow allowed (NDR loop stopped after 37 min); slack before repair; repair reroute stopped after 21 min
 part-drt-01,2026-12-24 11:49,8664299,tsb_part,detailed route (in progress),,,,5418,31452,3604.3,25609,44.2,31452 violations after pass 9 of 10; 9 min a pass; no routed database in this commit
-top-place-05,2026-12-24 15:37,uncommitted (d3b02c7 + top changes),tsb_top,place,-291.5,-8769.0,7.5,27801,,7072.1,50624,12.0,east band 5.4 um; passing bus registers held at their pins; density 0.35 routability-driven; overflow judged in scratch with adjusted layers and 10 iterations
-top-cts-02,2026-12-24 16:52,uncommitted (d3b02c7 + top changes),tsb_top,cts,-156.5,-14678.0,-11.7,,,8617.5,68435,14.6,9679 hold buffers; hold WNS at FF; worst u_return_path.dec_barrier to u_err_queue.cand
+top-place-05,2026-12-24 15:37,105bcb6,tsb_top,place,-291.5,-8769.0,7.5,27801,,7072.1,50624,12.0,east band 5.4 um; passing bus registers held at their pins; density 0.35 routability-driven; overflow judged in scratch with adjusted layers and 10 iterations
+top-cts-02,2026-12-24 16:52,105bcb6,tsb_top,cts,-156.5,-14678.0,-11.7,,,8617.5,68435,14.6,9679 hold buffers; hold WNS at FF; worst u_return_path.dec_barrier to u_err_queue.cand

@@ -5,11 +5,12 @@ top-cts-02: top clock tree on the banded placement
 1. Run
 ======
 
-``make cts-top`` on 4 threads, on the placed database of ``top-place-05``.
-The partitions are timed by views of the partition's clock tree database
-(``make cts-views-part``, one session a corner, estimated wires), whose clock
-tree path is 232 to 328 ps at the slow corner and 147 to 207 ps at the fast
-corner. The stage took 39 minutes: 24 in setup repair and 9 in hold repair.
+``make cts-top`` at commit 105bcb6 on 4 threads, on the placed database of
+``top-place-05``. The partitions are timed by views of the partition's clock
+tree database (``make cts-views-part``, one session a corner, estimated
+wires), whose clock tree path is 232 to 328 ps at the slow corner and 147 to
+207 ps at the fast corner. The stage took 39 minutes: 24 in setup repair and
+9 in hold repair.
 
 2. What the tools reported
 ==========================
@@ -38,12 +39,12 @@ by their clock tree path). The hold buffers fell from 14,750 in
   ``u_err_queue.cand[*]`` (-156.5 ps), a deep compare chain whose two ends
   the spread placement of ``top-place-05`` put far apart. Repair could not
   close it.
-- For hundreds of setup repair iterations the worst endpoint was ``pass_out_valid``
-  (-149 ps): the passing bus's valid and enable registers were not held in
-  the bands, and ``u_pass_bus.out_valid`` stood at the north edge, 526 um
-  from its pin on the south edge. ``band_pin`` should name
-  ``u_pass_bus.out_valid`` (south), ``stage1_valid`` and ``enable``
-  (north) as well. This was not changed in this pass, since it needs the
-  top placed again.
+- For hundreds of setup repair iterations the worst endpoint was
+  ``pass_out_valid`` (-149 ps): the passing bus's valid and enable registers
+  were not held in the bands, and ``u_pass_bus.out_valid`` stood at the
+  north edge, 526 um from its pin on the south edge. ``band_pin`` should
+  name ``u_pass_bus.out_valid`` (south), ``stage1_valid`` and ``enable``
+  (north) as well. This was not changed in this pass, since it needs the top
+  placed again.
 - The mean register arrival of 763 ps at the slow corner is 81% of the
   period, so the top's ports see a tree far longer than the partition's.

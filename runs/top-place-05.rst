@@ -5,8 +5,9 @@ top-place-05: passing bus in its bands, load-store band, spread
 1. Run
 ======
 
-``make place-top`` on 4 threads, with four changes against ``top-place-04``,
-each from a cause read in ``top-grt-01`` or ``top-place-04``:
+``make place-top`` at commit 105bcb6 on 4 threads, with four changes against
+``top-place-04``, each from a cause read in ``top-grt-01`` or ``top-
+place-04``:
 
 - The partition column stands 5.4 um west of the core's east edge
   (``partition_east_band``), so the 2,384 load-store port buffers have a band
@@ -20,8 +21,8 @@ each from a cause read in ``top-grt-01`` or ``top-place-04``:
   the west column.
 - Global placement is routability-driven.
 
-The stage took about 26 minutes with the floorplan, most of it in 26 routability iterations of global
-placement.
+The stage took about 26 minutes with the floorplan, most of it in 26
+routability iterations of global placement.
 
 2. What the tools reported
 ==========================
