@@ -50,3 +50,5 @@ part-grt-14,2026-12-24 09:30,0621c23,tsb_part,global route,-533.4,-35737.4,-48.1
 part-drt-01,2026-12-24 11:49,8664299,tsb_part,detailed route (in progress),,,,5418,31452,3604.3,25609,44.2,31452 violations after pass 9 of 10; 9 min a pass; no routed database in this commit
 top-place-05,2026-12-24 15:37,105bcb6,tsb_top,place,-291.5,-8769.0,7.5,27801,,7072.1,50624,12.0,east band 5.4 um; passing bus registers held at their pins; density 0.35 routability-driven; overflow judged in scratch with adjusted layers and 10 iterations
 top-cts-02,2026-12-24 16:52,105bcb6,tsb_top,cts,-156.5,-14678.0,-11.7,,,8617.5,68435,14.6,9679 hold buffers; hold WNS at FF; worst u_return_path.dec_barrier to u_err_queue.cand
+top-grt-02,2026-12-24 17:35,105bcb6,tsb_top,global route,-1094.1,-354942.6,-430.1,36573,,8617.5,68435,14.6,10 iterations with adjustments 0.3/0.25/0.1; slack from congested global routes before repair (repair skipped)
+top-drt-01,2026-12-24 19:15,b095f62,tsb_top,detailed route (stopped),,,,36573,,8617.5,68435,14.6,stopped three times for memory in the first pass (26 to 30 GB beside the partition router); no routed database

@@ -18,11 +18,14 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 The design is not signed off. Both levels are synthesized at full size and
 placed at 943 ps, the testbench and its mutants pass at both levels, and line
-and branch coverage is measured in CI. The partition has reached detailed routing
-for the first time (figures below); the top has a clock tree only in a trial on its
-earlier placement, and its global route overflows from the placed database
-on, so the top has no routed layout, no GDS and no whole `signoff run`. The
-open items stand in `signoff/pending`.
+and branch coverage is measured in CI. The partition is routed in a first,
+bounded pass that leaves router violations, filled and streamed to GDS, with
+hand-off views and a whole `signoff run` (figures below). The top is placed
+with its passing bus in the north and south bands and a load-store band on
+the east edge, and has its clock tree and global route; its detailed route
+was stopped for lack of memory (top-drt-01), so the top has no routed
+layout, no GDS and no whole `signoff run`. The open items stand in
+`signoff/pending`.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
@@ -44,18 +47,20 @@ wires, so they are estimates until the layout is extracted.
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
 | line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
 | partition WNS at placement | within -47 ps | +61.9 ps, TNS 0 | place-part, CI |
-| top WNS at placement | within -47 ps | -88.7 ps, TNS -11,641.8 ps | top-place-04 (commit 50de773), open |
+| top WNS at placement | within -47 ps | -291.5 ps, TNS -8,769.0 ps (return path to error queue) | top-place-05 (commit 105bcb6), open |
 | partition utilization at floorplan | 46% to start | 37.0% (outline sized for routing) | place-part, CI; part-grt-13 |
 | partition outline | near-square, up to 1:1.2 | 124.2 x 116.4 um (1.067) | place-part, CI |
-| top outline | about 230 x 510 um | 230.3 x 543.8 um | top-place-04 |
+| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-05 (commit 105bcb6) |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
-| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-04 |
-| SLVT share | at most 35% | 16.6% partition, 6.8% top | CI; top-place-04 |
+| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-05 |
+| SLVT share | at most 35% | 16.6% partition, 6.7% top | CI; top-place-05 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
 | partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
 | partition detailed route, GDS, sign-off | clean | 57,880 router violations after the first pass, 31,452 after the tenth; bounded to eleven passes; no GDS or whole run in this commit | part-drt-01, open |
-| top clock tree, routing, GDS, sign-off | clean | trial tree on top-place-03: SS -98.1 ps, 14,750 hold buffers; global route 567,950 overflow | top-cts-01, top-grt-01, open |
+| top clock tree | met at SS and FF | SS -156.5 ps, TNS -14,678.0 ps; FF hold -11.7 ps; 9,679 hold buffers | top-cts-02 (commit 105bcb6), open |
+| top global route | no overflow | 36,573 after 10 iterations (placed database judged at 27,801) | top-grt-02 (commit 105bcb6), open |
+| top detailed route, GDS, sign-off | clean | stopped three times for memory in the router's first pass (26 to 30 GB); no routed database | top-drt-01 (commit b095f62), open |
 | static IR drop, DRC, LVS, power of the top | per limits | not run | open |
 
 Closed: the specification and interface, review table, macro map, both
