@@ -84,9 +84,9 @@ signoff-top: views-top
 	$(SIGNOFF) run signoff/tsb_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
 
 SIGNOFF_FLAT = FLAT_PART_V=$(abspath $(SIGNOFF_PART_OUT))/layout/final.v \
-	FLAT_PART_SPEF=$(abspath $(SIGNOFF_PART_OUT))/parasitics/slow.spef \
+	FLAT_PART_SPEF=$(abspath $(SIGNOFF_PART_OUT))/parasitics/{corner}.spef \
 	FLAT_TOP_V=$(abspath $(SIGNOFF_TOP_OUT))/layout/final.v \
-	FLAT_TOP_SPEF=$(abspath $(SIGNOFF_TOP_OUT))/parasitics/slow.spef
+	FLAT_TOP_SPEF=$(abspath $(SIGNOFF_TOP_OUT))/parasitics/{corner}.spef
 
 flat-timing-routed:
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_FLAT)

@@ -31,16 +31,29 @@ Pass      part-drt-01  part-drt-02
 7                      34,253
 8                      33,090
 9         31,452       31,492
-10                     ..PASS10..
+10                     25,554
 ========  ===========  ===========
 
-A pass took 7.5 to 10 minutes; the whole stage took ..TIME...
+A pass took 7.5 to 10 minutes alone; passes 9 and 10 took about 40 and 60
+minutes beside CI and the top's router. The stage wrote its database at
+19:43, 4 h 50 min after it started, and printed::
+
+  stage: 5_route 25554 router violations
+  stage: 5_route slow setup WNS -533.4 ps, TNS -35737.4 ps, hold WNS -33.1 ps
+  stage: 5_route fast setup WNS -70.8 ps, TNS -428.8 ps, hold WNS -48.1 ps
+
+(slack on global-route estimates, before extraction). After its last
+command the tool then stopped with ``invalid command name
+"-drc_report_iter_step"``: ``route.tcl`` had been edited during the run
+(commit 105bcb6), and OpenROAD went on reading the new file at the old
+offset. Every command of the stage had run and the database was written,
+so the stage's stamp was set by hand rather than routing again.
 
 3. Diagnosis
 ============
 
-The count falls by 3 to 4% a pass at the end, so the router alone will not
-clear the partition; the overflow that global routing hands over lies at
+The count fell by 3 to 5% a pass from pass 4 to pass 9 and by 19% in the
+last, so eleven passes leave the partition far from clean; the overflow that global routing hands over lies at
 the macro blocks' edges (``part-grt-14``). The routed database goes on to
 fill, GDS, views and the whole sign-off run with these violations, which
 sign-off counts in its own DRC.

@@ -52,3 +52,4 @@ top-place-05,2026-12-24 15:37,105bcb6,tsb_top,place,-291.5,-8769.0,7.5,27801,,70
 top-cts-02,2026-12-24 16:52,105bcb6,tsb_top,cts,-156.5,-14678.0,-11.7,,,8617.5,68435,14.6,9679 hold buffers; hold WNS at FF; worst u_return_path.dec_barrier to u_err_queue.cand
 top-grt-02,2026-12-24 17:35,105bcb6,tsb_top,global route,-1094.1,-354942.6,-430.1,36573,,8617.5,68435,14.6,10 iterations with adjustments 0.3/0.25/0.1; slack from congested global routes before repair (repair skipped)
 top-drt-01,2026-12-24 19:15,b095f62,tsb_top,detailed route (stopped),,,,36573,,8617.5,68435,14.6,stopped three times for memory in the first pass (26 to 30 GB beside the partition router); no routed database
+part-drt-02,2026-12-24 19:43,d3b02c7 (stamps moved to 105bcb6),tsb_part,detailed route,-533.4,-35737.4,-48.1,5418,25554,3604.3,25609,44.2,eleven passes; slack on global-route estimates; tool stopped after the last command since route.tcl was edited during the run

@@ -12,7 +12,9 @@ levels, the partition `tsb_part` (four banks, their crossbar columns and
 load-store ports, placed four times) and the top `tsb_top`, with 69 SRAMs in
 all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
-![tsb_part after global placement](runs/img/tsb_part_place.png)
+![tsb_part routed (part-drt-02)](runs/img/tsb_part_route.png)
+
+![tsb_top placed (top-place-05)](runs/img/tsb_top_place.png)
 
 ## Status
 
@@ -31,9 +33,9 @@ RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
 report or a failing test in its commit message.
 
-The figures below come from commit 0621c23 unless a row names another. Those
+The figures below come from commit b095f62 unless a row names another. Those
 marked CI were made by `.ci/run` on a clean clone of that commit with an
-empty HOME (16 passed, 0 failed, about 14 minutes); the others name their run
+empty HOME (16 passed, 0 failed, about 28 minutes beside other runs); the others name their run
 in `runs/runs.csv`. Timing is at SS 0.63 V 100 C with 5% OCV (10% on the
 typical-only SRAM views). Placed figures have an ideal clock and estimated
 wires, so they are estimates until the layout is extracted.
@@ -57,7 +59,9 @@ wires, so they are estimates until the layout is extracted.
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
 | partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
-| partition detailed route, GDS, sign-off | clean | 57,880 router violations after the first pass, 31,452 after the tenth; bounded to eleven passes; no GDS or whole run in this commit | part-drt-01, open |
+| partition detailed route | clean | 25,554 router violations after eleven passes (63,637 after the first) | part-drt-02, open |
+| partition extracted timing | met at SS and FF | SS setup -571.4 ps, FF setup -39.5 ps; hold -97.2 ps SS, -78.3 ps FF | part-signoff-01 (flow files of commit 48ed28e), open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF FAIL: 13 checks pass; 7 stop on the routed netlist's scan port names, 230 LVS shorts, DRC and routing markers, slew and port skew misses | part-signoff-01, open |
 | top clock tree | met at SS and FF | SS -156.5 ps, TNS -14,678.0 ps; FF hold -11.7 ps; 9,679 hold buffers | top-cts-02 (commit 105bcb6), open |
 | top global route | no overflow | 36,573 after 10 iterations (placed database judged at 27,801) | top-grt-02 (commit 105bcb6), open |
 | top detailed route, GDS, sign-off | clean | stopped three times for memory in the router's first pass (26 to 30 GB); no routed database | top-drt-01 (commit b095f62), open |
@@ -66,16 +70,21 @@ wires, so they are estimates until the layout is extracted.
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
-modes, the partition's flow to GDS, the top's flow scripts through GDS merge
-and views (`flow/backend_top.mk`, run only to global route), and the
-project's own checks: four-state reset simulation, scan shift through all 44
-chains, floorplan and withdrawn-macro checks, coverage, flat timing across
-the hierarchy and clock-pin slew, each shown failing on a bad input in CI.
-Open: the partition's timing and violations after routing, the top's
-floorplan (a band between the partitions and the east edge for the
-load-store buffers, and the crowding of M3 and M5 west of the partitions,
-top-grt-01), its routing and GDS, the top's whole sign-off run, and flat
-timing and clock-pin slew on routed data.
+modes, the partition's flow to GDS and views, run once end to end
+(part-drt-02, part-signoff-01), the top's flow scripts through GDS merge and
+views (`flow/backend_top.mk`, run to global route), and the project's own
+checks: four-state reset simulation, scan shift through all 44 chains,
+floorplan and withdrawn-macro checks, coverage, flat timing across the
+hierarchy and clock-pin slew, each shown failing on a bad input in CI.
+Open: the scan port buffers' names, which share their nets' names and stop
+seven sign-off checks on the routed partition; the partition's routing
+(25,554 router violations, 230 shorts) and its timing, which no repair
+after global routing has touched; the top's routing (36,573 global-route
+overflows at the staging macros' north end and in the north band), which
+must fall before its detailed route fits in memory; the top's GDS and whole
+sign-off run; flat timing and clock-pin slew on routed data. The passing
+bus's valid and enable registers are not yet held in the bands
+(top-cts-02).
 
 ## Tools
 
@@ -93,6 +102,7 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff run` of each, and every own check; each step runs even if one before it fails |
 | `make place-part`, `make place-top` | synthesis, scan-flop swap, floorplan, grid, global placement |
 | `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, fill and GDS, and hand-off views |
+| `make cts-views-part` | views of the partition's clock tree database, which the top's back end is timed against |
 | `make cts-top` ... `make views-top` | the same for the top |
 | `make model` | the two Murphi models (outside CI, about 3 minutes) |
 | `make reset-sim`, `make scan-sim-part`, `make scan-sim-top` | the four-state reset simulation and the scan shift simulations |
