@@ -18,9 +18,10 @@ TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMO
 # database overflowed by 237,029 after two iterations; with these, by 27,801
 # after ten (top-place-05). Each iteration takes about three minutes here, so
 # they are bounded, and the overflow left goes to the detailed router. Its
-# passes are bounded to the first, so that this first pass of the top reaches
-# GDS and a whole sign-off run in one session; the violations it leaves are
-# counted in the stage's log and in sign-off.
+# passes are bounded to the first, to bring the top to GDS in one session;
+# the violations it leaves are counted in the stage's log and in sign-off.
+# With this overflow the router held 26 to 30 GB within a fifth of that pass
+# (top-drt-01), so it needs the machine to itself.
 TOP_GRT_ADJUSTMENTS    := M2 0.3 M3 0.25 M4-M7 0.1
 TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
