@@ -460,16 +460,18 @@ north end under the return pins, so that ``ret_tag`` reaches the macro's
 address pins within its input budget. The pick, D1, PA, the staging queue,
 the four staging macros and the broadcast drivers sit in the middle, level
 with the channel between ``u_part1`` and ``u_part2``, so that the farthest
-broadcast pin is about 250 um away. The staging macros form a 2x2 group of
-about 77 x 94 um with their pins facing a central vertical channel. The
+broadcast pin is about 250 um away. The staging macros stand in one stack
+of about 33 x 187 um near the west edge, with their pins facing east to the
+logic. In a 2x2 group with the pins facing an inner channel, the eastern
+macros' wires had to cross those macros on M6 alone (top-grt-02). The
 sequencer intake, the barriers and the error queue sit at the west edge
-beside their pins.
+beside their pins, north and south of the stack.
 
 The west column's width is set by its wires and pins, not by its cells. Its
 cells take about 5,000 um2 of its 44,000 um2. The broadcast is the same for
 all four partitions except ``bc_lane_sel``, so about 1,500 wires run north and
 about 1,500 south of the middle, 27% of the M3, M5 and M7 tracks of the
-column. The column must also hold the 2x2 staging group and give the return
+column. The column must also hold the staging stack and give the return
 pins room on the north edge (section 10).
 
 The passing bus enters on the north edge above the partition column and

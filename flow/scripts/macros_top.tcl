@@ -53,31 +53,27 @@ foreach name $partitions {
 }
 
 # -----------------------------------------------------------------------------
-# Staging group
+# Staging stack
 # -----------------------------------------------------------------------------
-# Centred on the channel between u_part1 and u_part2 in the logic column. The
-# west column is mirrored so that both columns' pins face the inner channel.
+# One stack centred on the channel between u_part1 and u_part2, mirrored so
+# that every pin faces east to the logic. In a 2x2 group with the pins facing
+# an inner channel, the east column's wires crossed the east macros on M6
+# alone, which left 11,659 horizontal overflows at the group's north end
+# (top-grt-02).
 set staging [instances_of $staging_master]
 lassign [master_size $staging_master] stage_width stage_height
-set column_x1   [expr {$part_x - $partition_channel}]
-set group_width [expr {2 * $stage_width + $staging_channel}]
-set group_x     [expr {$core_x0 + ($column_x1 - $core_x0 - $group_width) / 2.0}]
-set channel_y   [expr {$core_y1 - $band_height - 2 * $part_height - 1.5 * $partition_channel}]
-set group_y     [expr {$channel_y - $stage_height}]
-if {$group_x < $core_x0 + $macro_halo} {
-  puts "Error: the staging group does not fit the logic column"
+set column_x1 [expr {$part_x - $partition_channel}]
+set stack_x   [expr {$site_width * ceil(($core_x0 + $staging_west_gap) / $site_width - 1e-6)}]
+set channel_y [expr {$core_y1 - $band_height - 2 * $part_height - 1.5 * $partition_channel}]
+set stack_y   [expr {$channel_y - [llength $staging] * $stage_height / 2.0}]
+if {$stack_x + $stage_width > $column_x1 - 4 * $macro_halo} {
+  puts "Error: the staging stack does not fit the logic column"
   exit 1
 }
-set index 0
 foreach name $staging {
-  set column [expr {$index % 2}]
-  set row    [expr {$index / 2}]
-  set x [expr {$group_x + $column * ($stage_width + $staging_channel)}]
-  set y [expr {$group_y + $row * $stage_height}]
-  set orientation [expr {$column == 0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  puts [format "macros: %s at %.3f %.3f %s" $name $x $y $orientation]
-  incr index
+  place_macro -macro_name $name -location [list $stack_x $stack_y] -orientation MY
+  puts [format "macros: %s at %.3f %.3f MY" $name $stack_x $stack_y]
+  set stack_y [expr {$stack_y + $stage_height}]
 }
 
 # -----------------------------------------------------------------------------

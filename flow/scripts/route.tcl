@@ -120,13 +120,10 @@ if {$step eq "global"} {
     -drc_report_iter_step 10 \
     -verbose 1 {*}$passes
 
-  # Router markers left after the last pass
-  set violations 0
-  if {[file exists $violations_file]} {
-    set report [open $violations_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-  }
+  # Router markers left after the last pass. The marker report holds at
+  # most 10,000 of each type, so the count comes from the router itself
+  # (top-drt-02).
+  set violations [detailed_route_num_drvs]
   puts "stage: 5_route $violations router violations"
 
   write_db $::env(OUT_ODB)

@@ -37,9 +37,11 @@ proc chain_start_net {scan_in} {
   }
 
   # An input that the RTL leaves open got no port buffer, so it gets one here.
+  # The buffer and its output net need different names, since a Verilog
+  # module holds both in one name space.
   set block [ord::get_db_block]
   set name "scan_port_[regsub -all {\W} [$scan_in getName] _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] ${name}_buf]
   set output [odb::dbNet_create $block $name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output

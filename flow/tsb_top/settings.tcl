@@ -36,15 +36,16 @@ set pin_sides {
 # -----------------------------------------------------------------------------
 # The partitions stand in one column against the east edge, u_part0 at the
 # north, with a plain channel between copies and a band on the east edge
-# for the load-store port buffers. The staging macros form a 2x2
-# group with an inner channel, level with the channel between u_part1 and
-# u_part2. The descriptor macro sits at the north end under the return pins.
+# for the load-store port buffers. The staging macros stand in one stack
+# near the west edge, centred on the channel between u_part1 and u_part2,
+# with their pins facing east to the logic. The descriptor macro sits at
+# the north end under the return pins.
 set macro_script      macros_top.tcl
 set partition_master  tsb_part
 set partition_channel 12.0
 set partition_east_band 5.4
 set staging_master    fakeram7_64x256
-set staging_channel   10.8
+set staging_west_gap  4.6
 set descriptor_master fakeram7_128x64
 set macro_halo        1.08
 
@@ -122,10 +123,12 @@ set scan_enable_root_fanout 12
 # Passing bus bands
 # -----------------------------------------------------------------------------
 # Each passing bus register is held at its pin before global placement: the
-# first stage in band_rows rows under the north pins, the second over the
-# south pins. The data between the stages then runs over the partitions, on
-# M6 and M7, which the partitions leave free. band_pass_group is the RTL's
-# GATE_BITS, the register group behind one clock gate.
+# first stage and the enable in band_rows rows under the north pins, the
+# second stage and the output valid over the south pins. Left free, the
+# output valid stood 526 um from its pin (top-cts-02). The data between the
+# stages then runs over the partitions, on M6 and M7, which the partitions
+# leave free. band_pass_group is the RTL's GATE_BITS, the register group
+# behind one clock gate.
 set band_rows       16
 set band_pass_group 128
 proc band_pin {name} {
@@ -134,6 +137,11 @@ proc band_pin {name} {
   if {[regexp {^u_pass_bus\.gen_group\[(\d+)\]\.stage([12])_data\[(\d+)\]} $plain -> group stage bit]} {
     set index [expr {$group * $band_pass_group + $bit}]
     return [expr {$stage == 1 ? "pass_in_data\[$index\]" : "pass_out_data\[$index\]"}]
+  }
+  switch -glob -- $plain {
+    u_pass_bus.stage1_valid* { return pass_in_valid }
+    u_pass_bus.enable*       { return pass_enable }
+    u_pass_bus.out_valid*    { return pass_out_valid }
   }
   return ""
 }
