@@ -31,7 +31,7 @@ Pass      part-drt-01  part-drt-02
 7                      34,253
 8                      33,090
 9         31,452       31,492
-10                     25,554
+10                     28,540
 ========  ===========  ===========
 
 A pass took 7.5 to 10 minutes alone; passes 9 and 10 took about 40 and 60
@@ -42,7 +42,10 @@ minutes beside CI and the top's router. The stage wrote its database at
   stage: 5_route slow setup WNS -533.4 ps, TNS -35737.4 ps, hold WNS -33.1 ps
   stage: 5_route fast setup WNS -70.8 ps, TNS -428.8 ps, hold WNS -48.1 ps
 
-(slack on global-route estimates, before extraction). After its last
+(slack on global-route estimates, before extraction). The stage's count
+read the router's marker report, which holds at most 10,000 markers of
+each type. The router itself printed 28,540, which the table gives
+(``top-drt-02`` found the cap). After its last
 command the tool then stopped with ``invalid command name
 "-drc_report_iter_step"``: ``route.tcl`` had been edited during the run
 (commit 105bcb6), and OpenROAD went on reading the new file at the old

@@ -63,7 +63,7 @@ record          first run only: no row in runs/signoff.csv (written by the secon
   repaired: global routing handed 5,418 overflows to the detailed router,
   so the route stage skipped repair, and the clock's detours and the
   router's leftover violations stand in the extracted figures.
-- The shorts and DRC markers are the router's 25,554 leftover violations.
+- The shorts and DRC markers are the router's 28,540 leftover violations.
 
 4. Clock-pin slew
 =================

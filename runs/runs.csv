@@ -52,4 +52,10 @@ top-place-05,2026-12-24 15:37,105bcb6,tsb_top,place,-291.5,-8769.0,7.5,27801,,70
 top-cts-02,2026-12-24 16:52,105bcb6,tsb_top,cts,-156.5,-14678.0,-11.7,,,8617.5,68435,14.6,9679 hold buffers; hold WNS at FF; worst u_return_path.dec_barrier to u_err_queue.cand
 top-grt-02,2026-12-24 17:35,105bcb6,tsb_top,global route,-1094.1,-354942.6,-430.1,36573,,8617.5,68435,14.6,10 iterations with adjustments 0.3/0.25/0.1; slack from congested global routes before repair (repair skipped)
 top-drt-01,2026-12-24 19:15,b095f62,tsb_top,detailed route (stopped),,,,36573,,8617.5,68435,14.6,stopped three times for memory in the first pass (26 to 30 GB beside the partition router); no routed database
-part-drt-02,2026-12-24 19:43,d3b02c7 (stamps moved to 105bcb6),tsb_part,detailed route,-533.4,-35737.4,-48.1,5418,25554,3604.3,25609,44.2,eleven passes; slack on global-route estimates; tool stopped after the last command since route.tcl was edited during the run
+part-drt-02,2026-12-24 19:43,d3b02c7 (stamps moved to 105bcb6),tsb_part,detailed route,-533.4,-35737.4,-48.1,5418,28540,3604.3,25609,44.2,eleven passes; slack on global-route estimates; tool stopped after the last command since route.tcl was edited during the run
+top-drt-02,2026-12-24 21:35,0fc8505,tsb_top,detailed route,-1094.1,-354942.6,-430.1,36573,167558,8617.5,68435,14.6,first pass alone on 10 threads in 31 min; peak 45.6 GB; slack on global-route estimates; stage count 62203 read a capped marker report
+top-place-06,2026-12-24 22:00,3eb0c90,tsb_top,place,-223.6,-38884.2,8.8,,,6991.0,49746,11.8,staging macros in one west stack with pins east; bus valid and enable held in the bands; scan port buffers named apart
+top-cts-03,2026-12-24 22:57,3eb0c90,tsb_top,cts,-111.5,-16888.8,-1.6,,,8290.4,64442,14.0,12459 hold buffers; mean register arrival 632.6 ps slow; hold WNS at FF
+top-grt-03,2026-12-24 23:41,3eb0c90,tsb_top,global route,-809.2,-292967.0,-247.8,5400,,8290.4,64442,14.0,staging stack; overflow 36573 to 5400; nine tenths vertical in the north band; repair skipped
+top-finish-02,2026-12-24 21:41,0fc8505,tsb_top,finish,-1232.1,-730476.8,-481.7,,167558,8617.5,68435,14.6,fill (1632113 fillers); extraction; GDS merged with the partition of part-signoff-01
+top-signoff-01,2026-12-24 23:52,0fc8505,tsb_top,sign-off (stopped),-1195.9,,-481.7,,,,,,whole run killed for memory (47 GB) at routing and drc; timing subset stopped; no verdict; 9 checks passed

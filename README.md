@@ -14,7 +14,9 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 ![tsb_part routed (part-drt-02)](runs/img/tsb_part_route.png)
 
-![tsb_top placed (top-place-05)](runs/img/tsb_top_place.png)
+![tsb_top routed (top-finish-02)](runs/img/tsb_top_route.png)
+
+![tsb_top placed with the staging stack (top-place-06)](runs/img/tsb_top_place.png)
 
 ## Status
 
@@ -22,12 +24,14 @@ The design is not signed off. Both levels are synthesized at full size and
 placed at 943 ps, the testbench and its mutants pass at both levels, and line
 and branch coverage is measured in CI. The partition is routed in a first,
 bounded pass that leaves router violations, filled and streamed to GDS, with
-hand-off views and a whole `signoff run` (figures below). The top is placed
-with its passing bus in the north and south bands and a load-store band on
-the east edge, and has its clock tree and global route; its detailed route
-was stopped for lack of memory (top-drt-01), so the top has no routed
-layout, no GDS and no whole `signoff run`. The open items stand in
-`signoff/pending`.
+hand-off views and a whole `signoff run` (figures below). The top is routed
+in one bounded pass, filled and merged with the partition into a GDS
+(top-drt-02, top-finish-02, flow of commit 0fc8505). Its whole `signoff
+run` was ended by the kernel for memory before the routing, DRC and LVS
+checks reported (top-signoff-01). A new top floorplan with the staging
+macros in one stack cut the top's global-route overflow from 36,573 to
+5,400 (top-grt-03, commit 3eb0c90); its detailed route has not run to its
+end. The open items stand in `signoff/pending`.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
@@ -49,42 +53,42 @@ wires, so they are estimates until the layout is extracted.
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
 | line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
 | partition WNS at placement | within -47 ps | +61.9 ps, TNS 0 | place-part, CI |
-| top WNS at placement | within -47 ps | -291.5 ps, TNS -8,769.0 ps (return path to error queue) | top-place-05 (commit 105bcb6), open |
+| top WNS at placement | within -47 ps | -223.6 ps, TNS -38,884.2 ps (return path to error queue) | top-place-06 (commit 3eb0c90), open |
 | partition utilization at floorplan | 46% to start | 37.0% (outline sized for routing) | place-part, CI; part-grt-13 |
 | partition outline | near-square, up to 1:1.2 | 124.2 x 116.4 um (1.067) | place-part, CI |
-| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-05 (commit 105bcb6) |
+| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-06 (commit 3eb0c90) |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
-| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-05 |
-| SLVT share | at most 35% | 16.6% partition, 6.7% top | CI; top-place-05 |
+| scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-06 |
+| SLVT share | at most 35% | 16.6% partition, 6.8% top | CI; top-place-06 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
 | partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
-| partition detailed route | clean | 25,554 router violations after eleven passes (63,637 after the first) | part-drt-02, open |
+| partition detailed route | clean | 28,540 router violations after eleven passes (63,637 after the first) | part-drt-02, open |
 | partition extracted timing | met at SS and FF | SS setup -571.4 ps, FF setup -39.5 ps; hold -97.2 ps SS, -78.3 ps FF | part-signoff-01 (flow files of commit 48ed28e), open |
 | partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF FAIL: 13 checks pass; 7 stop on the routed netlist's scan port names, 230 LVS shorts, DRC and routing markers, slew and port skew misses | part-signoff-01, open |
-| top clock tree | met at SS and FF | SS -156.5 ps, TNS -14,678.0 ps; FF hold -11.7 ps; 9,679 hold buffers | top-cts-02 (commit 105bcb6), open |
-| top global route | no overflow | 36,573 after 10 iterations (placed database judged at 27,801) | top-grt-02 (commit 105bcb6), open |
-| top detailed route, GDS, sign-off | clean | stopped three times for memory in the router's first pass (26 to 30 GB); no routed database | top-drt-01 (commit b095f62), open |
-| static IR drop, DRC, LVS, power of the top | per limits | not run | open |
+| top clock tree | met at SS and FF | SS -111.5 ps, TNS -16,888.8 ps; FF hold -1.6 ps; 12,459 hold buffers | top-cts-03 (commit 3eb0c90), open |
+| top global route | no overflow | 5,400 after 10 iterations, nine tenths in the north band (36,573 with the 2x2 staging group, top-grt-02) | top-grt-03 (commit 3eb0c90), open |
+| top detailed route | clean | 167,558 router violations after one bounded pass over the 36,573 overflows, peak 45.6 GB | top-drt-02 (flow of commit 0fc8505), open |
+| top extracted timing | met at SS and FF | SS setup -1,195.9 ps, hold -481.7 ps FF, 3,896 slew misses | top-signoff-01 (flow of commit 0fc8505), open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; whole run killed for memory (47 GB) before routing, DRC and LVS reported; 9 checks pass, 7 stop on the scan port names | top-finish-02, top-signoff-01, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
-modes, the partition's flow to GDS and views, run once end to end
-(part-drt-02, part-signoff-01), the top's flow scripts through GDS merge and
-views (`flow/backend_top.mk`, run to global route), and the project's own
-checks: four-state reset simulation, scan shift through all 44 chains,
-floorplan and withdrawn-macro checks, coverage, flat timing across the
-hierarchy and clock-pin slew, each shown failing on a bad input in CI.
-Open: the scan port buffers' names, which share their nets' names and stop
-seven sign-off checks on the routed partition; the partition's routing
-(25,554 router violations, 230 shorts) and its timing, which no repair
-after global routing has touched; the top's routing (36,573 global-route
-overflows at the staging macros' north end and in the north band), which
-must fall before its detailed route fits in memory; the top's GDS and whole
-sign-off run; flat timing and clock-pin slew on routed data. The passing
-bus's valid and enable registers are not yet held in the bands
-(top-cts-02).
+modes, the flow of both levels to GDS and views, run once end to end
+(part-drt-02, part-signoff-01, top-drt-02, top-finish-02), the scan port
+buffer names (commit 3eb0c90), and the project's own checks: four-state
+reset simulation, scan shift through all 44 chains, floorplan and
+withdrawn-macro checks, coverage, flat timing across the hierarchy and
+clock-pin slew, each shown failing on a bad input in CI.
+Open: the partition's routing (28,540 router violations, 230 shorts) and
+its timing, which no repair after global routing has touched; the top's
+routing (5,400 global-route overflows in the north band on the staging
+stack floorplan, whose detailed route has not run to its end); a whole
+top `signoff run` that fits in memory (its clocks, sdc, constrained,
+exceptions, levels and record checks have not reported); the partition's abstract in the
+top's layout, which differs from its final view (top-signoff-01); flat
+timing and clock-pin slew on routed data.
 
 ## Tools
 
