@@ -59,3 +59,8 @@ top-cts-03,2026-12-24 22:57,3eb0c90,tsb_top,cts,-111.5,-16888.8,-1.6,,,8290.4,64
 top-grt-03,2026-12-24 23:41,3eb0c90,tsb_top,global route,-809.2,-292967.0,-247.8,5400,,8290.4,64442,14.0,staging stack; overflow 36573 to 5400; nine tenths vertical in the north band; repair skipped
 top-finish-02,2026-12-24 21:41,0fc8505,tsb_top,finish,-1232.1,-730476.8,-481.7,,167558,8617.5,68435,14.6,fill (1632113 fillers); extraction; GDS merged with the partition of part-signoff-01
 top-signoff-01,2026-12-24 23:52,0fc8505,tsb_top,sign-off (stopped),-1195.9,,-481.7,,,,,,whole run killed for memory (47 GB) at routing and drc; timing subset stopped; no verdict; 9 checks passed
+flat-timing-01,2026-12-25 00:14,785d13b,both,flat timing (routed),-1596.6,-1177456.5,-481.7,,,,,,own check on top-signoff-01 and part-signoff-01 netlists and SPEF; 114 findings; 2553 unannotated drivers
+clock-slew-01,2026-12-25 00:30,785d13b,both,clock slew (routed),,,,,,,,,own check on top-signoff-01 and part-signoff-01; 580 pins over 60 ps typical; worst 701.2 ps at u_part1/clkbuf_0_gclk/A
+part-signoff-02,2026-12-25 00:43,3eb0c90 (database of part-signoff-01 renamed by a scratch script),tsb_part,sign-off,-571.4,-54650.0,-42.7,5418,28773,3604.3,25609,44.2,scan port buffers named apart; gatesim equiv rtl structure crossings power parasitics pass; ir 0.539% against 0.5%
+part-drt-03,2026-12-25 00:31,3eb0c90,tsb_part,detailed route (stopped),,,,5418,38726,3604.3,25609,44.2,rerun with the scan port names; matched part-drt-02 for passes 0 to 4; stopped at 28 min a pass
+top-drt-03,2026-12-25 01:22,3eb0c90,tsb_top,detailed route,-809.2,-292967.0,-247.8,5400,72029,8290.4,64442,14.0,first pass on the staging stack in 44 min; peak 41.9 GB; slack on global-route estimates; no GDS (partition of the same flow not routed)

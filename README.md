@@ -24,23 +24,25 @@ The design is not signed off. Both levels are synthesized at full size and
 placed at 943 ps, the testbench and its mutants pass at both levels, and line
 and branch coverage is measured in CI. The partition is routed in a first,
 bounded pass that leaves router violations, filled and streamed to GDS, with
-hand-off views and a whole `signoff run` (figures below). The top is routed
+hand-off views and a whole `signoff run` in both modes, which ends SIGNOFF
+OPEN: 20 checks pass and every miss stands in `signoff/pending`
+(part-signoff-02). The top is routed
 in one bounded pass, filled and merged with the partition into a GDS
 (top-drt-02, top-finish-02, flow of commit 0fc8505). Its whole `signoff
 run` was ended by the kernel for memory before the routing, DRC and LVS
 checks reported (top-signoff-01). A new top floorplan with the staging
 macros in one stack cut the top's global-route overflow from 36,573 to
-5,400 (top-grt-03, commit 3eb0c90); its detailed route has not run to its
-end. The open items stand in `signoff/pending`.
+5,400 (top-grt-03, commit 3eb0c90), and its first router pass leaves
+72,029 violations against 167,558 (top-drt-03); that top has no GDS yet. The open items stand in `signoff/pending`.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
 report or a failing test in its commit message.
 
-The figures below come from commit b095f62 unless a row names another. Those
+The figures below come from commit 785d13b unless a row names another. Those
 marked CI were made by `.ci/run` on a clean clone of that commit with an
-empty HOME (16 passed, 0 failed, about 28 minutes beside other runs); the others name their run
-in `runs/runs.csv`. Timing is at SS 0.63 V 100 C with 5% OCV (10% on the
+empty HOME (16 passed, 0 failed, 15 minutes beside other runs); the others
+name their run in `runs/runs.csv`. Timing is at SS 0.63 V 100 C with 5% OCV (10% on the
 typical-only SRAM views). Placed figures have an ideal clock and estimated
 wires, so they are estimates until the layout is extracted.
 
@@ -64,31 +66,34 @@ wires, so they are estimates until the layout is extracted.
 | partition setup and hold after the clock tree | met at SS and FF | SS +2.5 ps, FF hold -0.5 ps, 3,491 hold buffers | part-cts-05 (commit 50de773) |
 | partition global route | no overflow | 5,418 after 30 iterations, handed to the detailed router | part-grt-14 (commit 3dc5f9b) |
 | partition detailed route | clean | 28,540 router violations after eleven passes (63,637 after the first) | part-drt-02, open |
-| partition extracted timing | met at SS and FF | SS setup -571.4 ps, FF setup -39.5 ps; hold -97.2 ps SS, -78.3 ps FF | part-signoff-01 (flow files of commit 48ed28e), open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF FAIL: 13 checks pass; 7 stop on the routed netlist's scan port names, 230 LVS shorts, DRC and routing markers, slew and port skew misses | part-signoff-01, open |
+| partition extracted timing | met at SS and FF | SS setup -571.4 ps, FF setup -39.5 ps; hold -35.2 ps SS, -42.7 ps FF | part-signoff-02, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (28,773), DRC, 230 LVS shorts, slack, slew at 907 pins, port skew 55.6 ps and IR drop 0.539% | part-signoff-02 (scan port names of commit 3eb0c90 on the database of part-signoff-01), open |
+| partition power and static IR drop | per limits | 74.6 mW (67.1 mW in the macros); 0.535% VDD, 0.539% VSS against 0.5% | part-signoff-02, open |
 | top clock tree | met at SS and FF | SS -111.5 ps, TNS -16,888.8 ps; FF hold -1.6 ps; 12,459 hold buffers | top-cts-03 (commit 3eb0c90), open |
 | top global route | no overflow | 5,400 after 10 iterations, nine tenths in the north band (36,573 with the 2x2 staging group, top-grt-02) | top-grt-03 (commit 3eb0c90), open |
-| top detailed route | clean | 167,558 router violations after one bounded pass over the 36,573 overflows, peak 45.6 GB | top-drt-02 (flow of commit 0fc8505), open |
+| top detailed route | clean | 72,029 router violations after one bounded pass over 5,400 overflows, peak 41.9 GB (167,558 with the 2x2 staging group, top-drt-02) | top-drt-03 (commit 3eb0c90), open |
 | top extracted timing | met at SS and FF | SS setup -1,195.9 ps, hold -481.7 ps FF, 3,896 slew misses | top-signoff-01 (flow of commit 0fc8505), open |
 | top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; whole run killed for memory (47 GB) before routing, DRC and LVS reported; 9 checks pass, 7 stop on the scan port names | top-finish-02, top-signoff-01, open |
+| flat timing and clock-pin slew, routed | met | func setup -1,596.6 ps SS, hold -481.7 ps FF; 580 clock pins over 60 ps, worst 701.2 ps | flat-timing-01, clock-slew-01, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run once end to end
 (part-drt-02, part-signoff-01, top-drt-02, top-finish-02), the scan port
-buffer names (commit 3eb0c90), and the project's own checks: four-state
+buffer names (commit 3eb0c90, part-signoff-02), and the project's own checks: four-state
 reset simulation, scan shift through all 44 chains, floorplan and
 withdrawn-macro checks, coverage, flat timing across the hierarchy and
 clock-pin slew, each shown failing on a bad input in CI.
 Open: the partition's routing (28,540 router violations, 230 shorts) and
 its timing, which no repair after global routing has touched; the top's
-routing (5,400 global-route overflows in the north band on the staging
-stack floorplan, whose detailed route has not run to its end); a whole
+routing (5,400 global-route overflows in the north band and 72,029
+router violations on the staging stack floorplan, which has no GDS yet); a whole
 top `signoff run` that fits in memory (its clocks, sdc, constrained,
 exceptions, levels and record checks have not reported); the partition's abstract in the
 top's layout, which differs from its final view (top-signoff-01); flat
-timing and clock-pin slew on routed data.
+timing and clock-pin slew, which run on the routed levels and fail
+(flat-timing-01, clock-slew-01).
 
 ## Tools
 
