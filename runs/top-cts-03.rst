@@ -41,10 +41,10 @@ cells                       68,435          64,442
 3. Diagnosis
 ============
 
-The tree is 130 ps shorter at the slow corner, since the registers no
-longer wrap round a 2x2 macro group. A shorter tree lowers every input's
-hold need against the partition ports, but the input and partition hold
-checks still called for 12,459 buffers, 2,780 more than before. Every
+The mean register arrival is 130 ps earlier at the slow corner. Why the
+tree is shorter on this floorplan was not traced. A shorter tree should
+lower the inputs' hold need, yet hold repair inserted 12,459 buffers,
+2,780 more than before; which endpoints took them was not examined. Every
 macro's clock pin ended within 40 ps of its target (``u_stage_queue``
 macro 3, fast corner). Global routing follows as the judge of the
 staging change (``top-grt-03``).

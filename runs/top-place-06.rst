@@ -43,7 +43,9 @@ registers held in band  2,048           2,051
 
 The worst path is still the return path's barrier decrement to the error
 queue (``dec_barrier`` to ``u_err_queue.overflow``), 35 ps shorter. The
-total grew fourfold: the error queue, barriers and sequencer intake that
-sat at the west edge now sit north and south of the stack. The placed
+total grew fourfold. The stack now takes the west edge from y 178 to
+365 um, where the sequencer intake, barriers and error queue had sat by
+their pins; where each of them went, and whether that explains the total,
+was not checked in this pass. The placed
 database was not judged by a separate global route; the clock tree stage
 followed at once (``top-cts-03``), and its global route is the judge.

@@ -66,8 +66,9 @@ faults, record
 - The slack and slew follow from the route: 167,558 router violations
   left by one bounded pass over 36,573 global-route overflows, and no
   repair after global routing. ``pass_out_valid`` misses because its
-  register stood 526 um from its pin. Both are addressed in
-  ``top-place-06`` to ``top-grt-03``.
+  register stood 526 um from its pin. ``top-place-06`` to ``top-drt-03``
+  take up both (the register is now held at its pin), but none of them
+  has been extracted or signed off yet.
 - The top was placed and routed against the partition's placed abstract,
   and sign-off compares its LEF with the final view. The top's finish
   stage must read the final abstract, or both views must agree.
