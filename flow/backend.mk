@@ -16,12 +16,19 @@ STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2st
 # With the global route's overflow the detailed router's violations fall
 # slowly: 63,637 after its first pass, 38,726 after its fifth and 28,540
 # after its eleventh, and passes from the fourth on take 28 minutes each on
-# 8 threads (part-drt-02, part-drt-03). The passes are bounded at five; the
-# overflow, not the pass count, is what leaves the violations.
-PART_DRT_END_ITER := 4
+# 8 threads (part-drt-02, part-drt-03). Spread at a density of 0.60, the
+# router still halved its count on each of its last passes (31,206 /
+# 13,927 / 15,149 / 5,096 / 2,821 in 34 minutes, part-drt-06), so it now
+# has up to twenty passes and stops earlier once clean.
+PART_DRT_END_ITER := 19
+
+# Global routing leaves 1,675 overflows (part-grt-16). Without repair after
+# it, setup fell from +4.7 ps at the tree to -145.0 ps routed, and FF hold
+# to -15.5 ps (part-signoff-04), so the stage repairs with up to 2,000.
+PART_GRT_REPAIR_LIMIT := 2000
 
 PART_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(PART_PLACE_KEY))
-PART_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_CTS_KEY))
+PART_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_CTS_KEY) $(PART_GRT_REPAIR_LIMIT))
 PART_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_GRT_KEY) $(PART_DRT_END_ITER))
 PART_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(PART_ROUTE_KEY))
 PART_FINAL_VIEWS_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,views.tcl abstract_lef.tcl load.tcl),\
@@ -73,7 +80,8 @@ PART_GRT_OVERFLOW_LIMIT := 6000
 $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
 	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
 		$(PART_DIR)/final_views.*.stamp
-	$(call openroad_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global GRT_OVERFLOW_LIMIT=$(PART_GRT_OVERFLOW_LIMIT))
+	$(call openroad_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global GRT_OVERFLOW_LIMIT=$(PART_GRT_OVERFLOW_LIMIT) \
+		GRT_REPAIR_OVERFLOW_LIMIT=$(PART_GRT_REPAIR_LIMIT))
 	test -s $(PART_DIR)/5_1_global_route.odb
 	touch $@
 

@@ -36,8 +36,14 @@ TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
 TOP_DRT_END_ITER       := 0
 
+# The top's global route leaves 80 overflows on M6 and M7 (top-grt-07),
+# which skipped its repair: routed, setup fell from -101.1 ps at the tree
+# to -503.8 ps and FF hold to -218.7 ps (top-signoff-04). It repairs with
+# up to 200.
+TOP_GRT_REPAIR_LIMIT   := 200
+
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
-	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT))
+	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_REPAIR_LIMIT))
 TOP_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_GRT_KEY) $(TOP_DRT_END_ITER))
 TOP_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(TOP_ROUTE_KEY) $(PART_FINISH_KEY))
 TOP_FINAL_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views_top.tcl $(FLOW_SCRIPTS)/load.tcl,\
@@ -110,7 +116,7 @@ $(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
 	$(top_backend_list)
 	$(call top_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global \
 		GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT))
+		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) GRT_REPAIR_OVERFLOW_LIMIT=$(TOP_GRT_REPAIR_LIMIT))
 	test -s $(TOP_DIR)/5_1_global_route.odb
 	touch $@
 

@@ -92,3 +92,59 @@ foreach name [instances_of $descriptor_master] {
 # Keep-outs
 # -----------------------------------------------------------------------------
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Rows against a partition's halo
+# -----------------------------------------------------------------------------
+# pdngen ends the channel straps short of a rail that lies within a few
+# nanometres of a partition's halo. In top-signoff-04 the first row above
+# u_part2's halo started 0.06 um from it and the first above u_part0's
+# 0.078 um: their VDD and VSS rails had no via to the straps over the
+# partitions' width and were fed from their ends only, and their cells
+# dropped up to 92.7 mV and 46.0 mV, against 23 mV and 33 mV anywhere else.
+# Rows 0.09 um and more from a halo had their vias. Such a row is cut over
+# the partition's width, so that it carries neither rail nor cells there.
+# (A placement blockage is not enough: the tap cells still go into the row.)
+set row_gap_limit [ord::microns_to_dbu 0.08]
+set halo_dbu      [ord::microns_to_dbu $macro_halo]
+set cut_count     0
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $halo_dbu}]
+  set x1 [expr {[$box xMax] + $halo_dbu}]
+  set halo_top    [expr {[$box yMax] + $halo_dbu}]
+  set halo_bottom [expr {[$box yMin] - $halo_dbu}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set gap_above [expr {[$row_box yMin] - $halo_top}]
+    set gap_below [expr {$halo_bottom - [$row_box yMax]}]
+    if {!(($gap_above >= 0 && $gap_above < $row_gap_limit) || ($gap_below >= 0 && $gap_below < $row_gap_limit))} {
+      continue
+    }
+    set site        [$row getSite]
+    set site_dbu    [$site getWidth]
+    set row_name    [$row getName]
+    set orient      [$row getOrient]
+    set row_x0      [$row_box xMin]
+    set row_x1      [$row_box xMax]
+    set row_y       [$row_box yMin]
+    odb::dbRow_destroy $row
+    # The pieces west and east of the partition's halo, on whole sites
+    set west_sites [expr {($x0 - $row_x0) / $site_dbu}]
+    set east_x     [expr {$row_x0 + $site_dbu * (($x1 - $row_x0 + $site_dbu - 1) / $site_dbu)}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_dbu}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_dbu
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $site_dbu
+    }
+    puts [format "macros: row %s at y %.3f cut from %.3f to %.3f um beside %s" $row_name \
+      [ord::dbu_to_microns $row_y] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] $name]
+    incr cut_count
+  }
+}
+puts "macros: $cut_count rows cut beside the partitions' halos"

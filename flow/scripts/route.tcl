@@ -64,14 +64,19 @@ if {$step eq "global"} {
   # ---------------------------------------------------------------------------
   # Repair on global-route parasitics
   # ---------------------------------------------------------------------------
-  # With overflow left, each incremental reroute after repair ran for over
-  # twenty minutes (part-grt-14), so repair waits for the routed database and
-  # the setup gate is not applied. Detailed routing then starts from the
+  # With 5,323 overflows left, each incremental reroute after repair ran for
+  # over twenty minutes (part-grt-14). A level therefore names the overflow
+  # up to which it repairs here (GRT_REPAIR_OVERFLOW_LIMIT, default none).
+  # Without this repair the routed levels lost 150 to 190 ps of setup
+  # against the tree stage and missed hold (part-signoff-04,
+  # top-signoff-04). Above the limit, detailed routing starts from the
   # timing printed here.
   estimate_parasitics -global_routing
   corner_slack 5_1_before_repair
 
-  if {$overflow == 0} {
+  set repair_limit [expr {[info exists ::env(GRT_REPAIR_OVERFLOW_LIMIT)] ? $::env(GRT_REPAIR_OVERFLOW_LIMIT) : 0}]
+  if {$overflow <= $repair_limit} {
+    puts "route: repair with $overflow overflows (limit $repair_limit)"
     repair_design
     global_route -start_incremental
     detailed_placement
@@ -87,7 +92,7 @@ if {$step eq "global"} {
     global_connect
     estimate_parasitics -global_routing
   } else {
-    puts "route: repair skipped, $overflow overflows left to the detailed router"
+    puts "route: repair skipped, $overflow overflows above the repair limit $repair_limit"
   }
 
   write_db $::env(OUT_ODB)
@@ -98,7 +103,7 @@ if {$step eq "global"} {
   # pass takes every level to GDS and sign-off however far it misses, and
   # the miss is then read in the extracted figures.
   set slow_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  if {$overflow == 0 && $slow_setup < -30} {
+  if {$overflow <= $repair_limit && $slow_setup < -30} {
     puts [format "route: setup WNS %.1f ps at global route, beyond the -30 ps from which routing is expected to close" $slow_setup]
   }
 
