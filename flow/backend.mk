@@ -24,8 +24,11 @@ PART_DRT_END_ITER := 19
 
 # Global routing leaves 1,675 overflows (part-grt-16). Without repair after
 # it, setup fell from +4.7 ps at the tree to -145.0 ps routed, and FF hold
-# to -15.5 ps (part-signoff-04), so the stage repairs with up to 2,000.
-PART_GRT_REPAIR_LIMIT := 2000
+# to -15.5 ps (part-signoff-04). Repair with those overflows was tried
+# (part-grt-17): the incremental reroute after its first step had not ended
+# after 55 minutes and was stopped. The partition repairs only without
+# overflow until that reroute is bounded.
+PART_GRT_REPAIR_LIMIT := 0
 
 PART_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(PART_PLACE_KEY))
 PART_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_CTS_KEY) $(PART_GRT_REPAIR_LIMIT))
