@@ -37,10 +37,14 @@ TOP_GRT_OVERFLOW_LIMIT := 40000
 TOP_DRT_END_ITER       := 0
 
 # The top's global route leaves 80 overflows on M6 and M7 (top-grt-07),
-# which skipped its repair: routed, setup fell from -101.1 ps at the tree
-# to -503.8 ps and FF hold to -218.7 ps (top-signoff-04). It repairs with
-# up to 200.
-TOP_GRT_REPAIR_LIMIT   := 200
+# which skip its repair: routed, setup fell from -101.1 ps at the tree to
+# -503.8 ps and FF hold to -218.7 ps (top-signoff-04). Repair with them was
+# tried (top-grt-08): setup repair took 40 minutes and left the worst
+# endpoint as it was, and hold repair, past its buffer share after the
+# tree's 14,137 hold buffers, could only resize and had reached 890 of
+# 3,953 endpoints after 36 more minutes. It was stopped, and the top
+# repairs only without overflow until hold is balanced at the tree.
+TOP_GRT_REPAIR_LIMIT   := 0
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
 	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_REPAIR_LIMIT))
