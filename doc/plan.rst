@@ -430,6 +430,16 @@ M7 the hold misses at global route fell from -170 to -52 ps at the slow
 corner (run top-grt-06). About 250 ps of that skew remains, because the
 tree is still balanced on estimates that do not see the detours.
 
+The late branches are few and large. At global route on M6 and M7 the
+ungated tree arrives 15 ps later than at placement on average, the two
+largest gates of the return path (``ag_clk``, 481 registers, and
+``pa_clk``, 434) 173 and 187 ps later, and the passing bus's second stage
+135 to 140 ps later; the growth lies in the trunk above those gates. A tree
+built on a clock wire estimate scaled by the trunk's growth came out 200 ps
+longer and worse at every corner (run top-cts-08), so the plan is to feed
+those gates from earlier taps of the tree, as the macros are, rather than
+to change the estimate for every clock net.
+
 9. Floorplan
 ============
 
@@ -482,6 +492,14 @@ all four partitions except ``bc_lane_sel``, so about 1,500 wires run north and
 about 1,500 south of the middle, 27% of the M3, M5 and M7 tracks of the
 column. The column must also hold the staging stack and give the return
 pins room on the north edge (section 10).
+
+The power grid follows the cell rows on M1 and M2 and joins them to M5
+straps every 5.4 um. pdngen ends a channel's straps short of a rail that
+lies within about 0.08 um of a partition's halo, and such a rail is fed
+only from the channel's ends: the first rows above ``u_part2`` and
+``u_part0``, 0.060 and 0.078 um above their halos, dropped 92.7 and 46.0 mV
+(run top-signoff-04). The floorplan cuts those rows over the partitions'
+width, so that they carry neither rail nor cells there (run top-place-11).
 
 The passing bus enters on the north edge above the partition column and
 leaves on the south edge below it. Between its two stages it runs on M7 over

@@ -97,3 +97,14 @@ flat-timing-03,2026-12-25 11:22,7c95df7,both,flat timing (routed),-503.8,-558040
 clock-slew-04,2026-12-25 11:30,7c95df7,both,clock slew (routed),,,,,,,,,own check on part-signoff-04 and top-signoff-04; 365 pins over 60 ps typical; worst 478.6 ps at u_part0/clkbuf_0_gclk/A
 clock-slew-05,2026-12-25 11:37,7c95df7,tsb_part,clock slew (routed),,,,,,,,,own check on part-signoff-04; 54 pins over 60 ps typical; worst 162.0 ps at clkbuf_macro_134554/A
 top-signoff-04,2026-12-25 12:36,7c95df7,tsb_top,sign-off (pieces),-503.8,,-218.7,,4875,8465.8,66556,14.3,six --only pieces on top-finish-04; logic function macros grid placement power sdc constrained exceptions pass; 34067 routing violations 7804 shorts; 2153 LVS shorts; IR 13.25% VDD / 7.45% VSS; port skew 142.5 ps; levels reads OPEN
+top-place-11,2026-12-25 13:53,6045c58,tsb_top,place,-251.6,-20245.3,7.3,,,6976.7,49426,11.8,rows at 0.060 and 0.078 um from the halos of u_part2 and u_part0 cut over the partitions' width; func mode -50.1 ps; a blockage instead stopped placement (DPL-0033 on tap cells)
+part-grt-17,2026-12-25 14:49,6045c58,tsb_part,global route (stopped),-188.0,-2078.9,-43.8,1675,,,,,repair allowed with 1675 overflows; the incremental reroute after repair_design had not ended after 55 min and was stopped; figures before repair
+top-cts-07,2026-12-25 14:22,6045c58,tsb_top,cts,-112.7,-13237.0,0.0,,,8402.1,65797,14.2,14137 hold buffers; mean register arrival 640.1 ps slow; SS hold +5.3 ps
+top-cts-08,2026-12-25 14:35,uncommitted,tsb_top,cts and global route (trial),-491.4,-127506.5,-132.1,1813,,8892.8,72228,15.0,clock wire estimate 0.021 kohm/um and 0.29 fF/um; tree 200 ps longer (mean arrival 842.0 ps); 17648 hold buffers; figures at global route before repair; not taken
+top-grt-08,2026-12-25 15:51,6045c58,tsb_top,global route (stopped),-367.5,-104189.7,-109.0,80,,,,,repair allowed with 80 overflows; setup repair 40 min left 957 of 1169 endpoints (worst a clock gate's SE from scan_en); hold repair resized only and reached 890 of 3953 endpoints in 36 min; stopped; hold figure is FF before repair
+part-drt-07,2026-12-25 16:53,0787b4b,tsb_part,detailed route,-188.0,-2078.9,-43.8,1675,211,3636.1,25924,44.6,up to twenty passes on 8 threads in 1 h 52 min (passes 16-20 beside the top's router); peak 15.5 GB; 2821 after pass 5; 199 to 408 over the last four passes; finish: SS -141.6 ps and FF hold -17.0 ps on the flow's extraction
+top-grt-09,2026-12-25 16:10,9c1a4bd,tsb_top,global route,-438.2,-114537.0,-109.0,80,,8402.1,65797,14.2,tree of top-cts-07; no repair (80 overflows); SS hold -55.8 ps; FF setup -208.6 ps on the flow constraints
+top-drt-05,2026-12-25 17:03,9c1a4bd,tsb_top,detailed route,-438.2,-114537.0,-109.0,80,37105,8402.1,65797,14.2,one pass on 10 threads in 20 min; peak 36.9 GB; a first start on 8 threads beside the partition's router was killed by the kernel at 33.2 GB (out of memory); slack on global-route estimates
+top-finish-05,2026-12-25 17:07,9c1a4bd,tsb_top,finish,-520.0,-199148.0,-141.2,,37105,8402.1,65797,14.2,route of top-drt-05 filled and merged with the GDS of part-drt-07; 329 MB GDS; flow extraction: SS hold -94.0 ps and FF setup -275.5 ps on the flow constraints
+part-signoff-05,2026-12-25 17:16,9c1a4bd,tsb_part,sign-off,-145.1,,-17.0,,2,3636.1,25924,44.6,flow database of part-drt-07; SIGNOFF OPEN 20 passed; 298 routing violations (235 M4 shorts; 206 at x 100-120 um) and 65 shorts; 8 LVS shorts; DRC 2 markers; slack clocks electrical ir as in part-signoff-04; 13 min at 6.0 GB
+clock-slew-06,2026-12-25 17:20,9c1a4bd,tsb_part,clock slew (routed),,,,,,,,,own check on part-signoff-05; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A

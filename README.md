@@ -12,11 +12,11 @@ levels, the partition `tsb_part` (four banks, their crossbar columns and
 load-store ports, placed four times) and the top `tsb_top`, with 69 SRAMs in
 all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
-![tsb_part routed and filled (part-drt-06, part-signoff-04)](runs/img/tsb_part_route.png)
+![tsb_part routed in twenty passes and filled (part-drt-07, part-signoff-05)](runs/img/tsb_part_route.png)
 
-![tsb_top routed in one pass and filled, with the partition of part-drt-06 (top-drt-04, top-finish-04)](runs/img/tsb_top_route.png)
+![tsb_top routed in one pass and filled, with the partition of part-drt-07 (top-drt-05, top-finish-05)](runs/img/tsb_top_route.png)
 
-![tsb_top placed (top-place-10)](runs/img/tsb_top_place.png)
+![tsb_top placed (top-place-11)](runs/img/tsb_top_place.png)
 
 ## Status
 
@@ -26,12 +26,14 @@ and branch coverage is measured in CI.
 
 The partition runs through the flow to GDS, hand-off views and a whole
 `signoff run` in both modes, which ends SIGNOFF OPEN: 20 checks pass and
-every miss stands in `signoff/pending` (part-drt-06, part-signoff-04).
+every miss stands in `signoff/pending` (part-drt-07, part-signoff-05).
 Placed at a density of 0.60, which spreads the west band's crossbar over
-the whole band, its global route has 1,675 overflows (5,323 before) and
-its router, bounded at five passes, leaves 2,821 violations (38,726
-before). Sign-off counts 2,913 routing violations, 71 DRC markers and 186
-LVS shorts, SS setup -145.0 ps and FF hold -15.5 ps.
+the whole band, its global route has 1,675 overflows, and its router, now
+allowed twenty passes, leaves 211 violations (2,821 after five). Sign-off
+counts 298 routing violations, 2 DRC markers and 8 LVS shorts (2,913, 71
+and 186 after five passes), SS setup -145.1 ps and FF hold -17.0 ps. No
+repair runs after its global route: one allowed with the overflow had not
+finished its first reroute after 55 minutes (part-grt-17).
 
 The top of the current flow is placed, clocked, routed in one bounded
 router pass and filled into a GDS with the routed partition, and its views
@@ -80,10 +82,10 @@ extracted.
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +4.7 ps, FF hold +1.9 ps, 3,598 hold buffers | part-grt-16 |
 | partition global route | no overflow | 1,675 after 30 iterations, handed to the detailed router (5,323 at a density of 0.85, part-grt-14) | part-grt-16, open |
-| partition detailed route | clean | 2,821 router violations after five passes (31,206 after the first; 38,726 at a density of 0.85, part-drt-04) | part-drt-06, open |
-| partition extracted timing | met at SS and FF | SS setup -145.0 ps, TT -15.9 ps, FF met; hold -4.6 ps SS, -15.5 ps FF; clock-pin slew 159.15 ps at 3 pins (TT) | part-signoff-04, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (2,913 violations, 669 shorts), DRC (71), 186 LVS shorts, slack, clocks, slew at 448 pins and IR drop 0.547% | part-signoff-04, open |
-| partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-04, open |
+| partition detailed route | clean | 211 router violations after twenty passes, 199 to 408 over the last four (2,821 after five, part-drt-06) | part-drt-07, open |
+| partition extracted timing | met at SS and FF | SS setup -145.1 ps, TT -15.4 ps, FF met; hold -7.4 ps SS, -17.0 ps FF; clock-pin slew 158.7 ps at 3 pins (TT) | part-signoff-05, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-05, open |
+| partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-05, open |
 | top clock tree | met at SS and FF | SS -101.1 ps, TNS -3,932.5 ps; FF hold -5.3 ps, 9,890 hold buffers | top-cts-06, open |
 | top global route | no overflow | 80, so no repair ran; SS setup -351.7 ps, hold -64.1 ps SS and -138.1 ps FF (0 overflows and -423.5 ps with the clock on M4-M7, top-grt-05) | top-grt-07, open |
 | top detailed route | clean | 44,469 router violations after one bounded pass (72,029 on the earlier floorplan, top-drt-03) | top-drt-04, open |
@@ -96,7 +98,7 @@ Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-06, part-signoff-04) and on the top (top-drt-04,
+partition (part-drt-07, part-signoff-05) and on the top (top-drt-04,
 top-finish-04), every logic and function check of the top's sign-off and
 its macros, grid, placement and power checks (top-signoff-04), and the
 project's own checks: four-state reset simulation, scan shift through all
@@ -106,12 +108,13 @@ in CI.
 
 Open:
 
-- the partition's routing (2,821 router violations after five passes,
-  669 routing shorts and 186 LVS shorts by sign-off's count), two thirds
-  of whose markers still lie in the west band's middle column (x 20 to
-  30 um), its timing, slew and clock-pin slew, which no repair after
-  routing has touched (both trials of one broke the reroute, eco-01 and
-  eco-02), and its static drop of 0.547%;
+- the partition's routing (211 router violations after twenty passes,
+  where the count stalled; 298 routing violations, 65 routing shorts, 8
+  LVS shorts and 2 DRC markers by sign-off's count), its timing, slew and
+  clock-pin slew, which no repair after routing has touched (both trials
+  of one broke the reroute, eco-01 and eco-02) and no repair after global
+  routing either, since with its 1,675 overflows the reroute after repair
+  did not end (part-grt-17), and its static drop of 0.547%;
 - the wider partition floorplan of part-grt-15 (bank channels of
   12.96 um), tried before the west band was spread and not taken up;
 - the top's global route, which leaves 80 overflows with the clock on M6
