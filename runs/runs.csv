@@ -108,3 +108,6 @@ top-drt-05,2026-12-25 17:03,9c1a4bd,tsb_top,detailed route,-438.2,-114537.0,-109
 top-finish-05,2026-12-25 17:07,9c1a4bd,tsb_top,finish,-520.0,-199148.0,-141.2,,37105,8402.1,65797,14.2,route of top-drt-05 filled and merged with the GDS of part-drt-07; 329 MB GDS; flow extraction: SS hold -94.0 ps and FF setup -275.5 ps on the flow constraints
 part-signoff-05,2026-12-25 17:16,9c1a4bd,tsb_part,sign-off,-145.1,,-17.0,,2,3636.1,25924,44.6,flow database of part-drt-07; SIGNOFF OPEN 20 passed; 298 routing violations (235 M4 shorts; 206 at x 100-120 um) and 65 shorts; 8 LVS shorts; DRC 2 markers; slack clocks electrical ir as in part-signoff-04; 13 min at 6.0 GB
 clock-slew-06,2026-12-25 17:20,9c1a4bd,tsb_part,clock slew (routed),,,,,,,,,own check on part-signoff-05; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A
+flat-timing-04,2026-12-25 18:08,9c1a4bd,both,flat timing (routed),-549.4,-263507.0,-141.2,,,,,,own check on part-signoff-05 and top-signoff-05; 70 findings; -549.4 ps setup and -65.3 ps hold across the boundary (bc_lane_half into u_part0); FF setup -226.1 ps; 86 unannotated drivers
+clock-slew-07,2026-12-25 18:11,9c1a4bd,both,clock slew (routed),,,,,,,,,own check on part-signoff-05 and top-signoff-05; 315 pins over 60 ps typical; worst 551.4 ps at u_part1/clkbuf_0_gclk/A
+top-signoff-05,2026-12-25 18:24,9c1a4bd,tsb_top,sign-off (pieces),-376.0,,-141.2,,3625,8402.1,65797,14.2,seven --only pieces on top-finish-05; logic function macros grid placement power corners parasitics sdc constrained exceptions mutants pass; 28225 routing violations 6514 shorts; 2109 LVS shorts; IR 7.29% VDD / 7.45% VSS (u_part3 node); port skew 99.2 ps; clock-pin slew 146.2 ps; levels reads OPEN; a first power piece read the partition's report mid-run and is void

@@ -37,28 +37,36 @@ finished its first reroute after 55 minutes (part-grt-17).
 
 The top of the current flow is placed, clocked, routed in one bounded
 router pass and filled into a GDS with the routed partition, and its views
-are written (top-place-10, top-cts-06, top-grt-07, top-drt-04, top-finish-04). Its clock
-nets are routed on M6 and M7, which on the same tree cut the slow-corner
-hold misses at global route from -170.2 to -51.9 ps (top-grt-06). The global route
-left 80 overflows, so no repair ran after it, and the router's one pass
-left 44,469 violations. Its sign-off ran in six pieces, since a whole run
-does not fit in the machine's memory (top-signoff-04): every logic and
-function check passes, as do macros, grid, placement, power, sdc,
-constrained and exceptions. Open are setup -503.8 ps and hold -218.7 ps,
-port skew 142.5 ps against 47.15, clock-pin slew 165.6 ps, slew at 2,677
-pins, a static drop of 13.25% against 1.5%, 34,067 routing violations,
-2,153 LVS shorts and 4,875 DRC markers, and levels, which reads the partition's
-OPEN run. The open items stand in `signoff/pending`.
+are written (top-place-11, top-cts-07, top-grt-09, top-drt-05,
+top-finish-05). Its clock nets are routed on M6 and M7, which on the same
+tree cut the slow-corner hold misses at global route from -170.2 to
+-51.9 ps (top-grt-06). The two cell rows whose rails the grid fed only from
+the channels' ends are cut over the partitions' width (top-place-11), which
+took the static drop on VDD from 13.25% to 7.29%. The global route leaves 80
+overflows, and a repair allowed with them did not end within the session
+(top-grt-08), so none runs; the router's one pass leaves 37,105 violations.
+Its sign-off ran in seven pieces, since a whole run does not fit in the
+machine's memory (top-signoff-05): every logic and function check passes,
+as do macros, grid, placement, power, corners, parasitics, sdc,
+constrained, exceptions and mutants.
+Open are setup -376.0 ps and hold -141.2 ps, port skew 99.2 ps against
+47.15, clock-pin slew 146.2 ps against 60 at 20 pins, slew at 2,252
+pins, a static drop of 7.29% / 7.45% against 1.5% (now set by the one node
+at which each partition's current enters), 28,225 routing violations,
+2,109 LVS shorts and 3,625 DRC markers, and levels, which reads the
+partition's OPEN run. The open items stand in `signoff/pending`.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
 report or a failing test in its commit message.
 
-The figures below come from commit 7c95df7 unless a row names another; the
-commits after it change records and documents only. Those marked CI were
-made by `.ci/run` on a clean clone of commit 23d9046, whose flow files are
-those of 7c95df7, with an empty HOME (16 passed, 0 failed); the others name
-their run in `runs/runs.csv`, whose commit column gives the flow they ran. Timing is at SS 0.63 V 100 C
+The figures below come from the runs that each row names; the commit
+column of `runs/runs.csv` gives the flow each run used. The partition's
+and the top's current figures come from the flow files of commit 9c1a4bd
+(part-drt-07, part-signoff-05, top-drt-05, top-signoff-05); the commits
+after it change records and documents only. Those marked CI were made by
+`.ci/run` on a clean clone of commit 31b5d39 with an empty HOME (16
+passed, 0 failed). Timing is at SS 0.63 V 100 C
 with 5% OCV (10% on the typical-only SRAM views). Placed figures have an
 ideal clock and estimated wires, so they are estimates until the layout is
 extracted.
@@ -72,10 +80,10 @@ extracted.
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
 | line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
 | partition WNS at placement | within -47 ps | +103.8 ps, TNS 0 | place-part, CI |
-| top WNS at placement | within -47 ps | -244.5 ps, TNS -21,341.5 ps (func mode -86.5 ps) | top-place-10, open |
+| top WNS at placement | within -47 ps | -251.6 ps, TNS -20,245.3 ps (func mode -50.1 ps) | top-place-11, open |
 | partition utilization at floorplan | 46% to start | 37.0% (outline sized for routing) | place-part, CI; part-grt-13 |
 | partition outline | near-square, up to 1:1.2 | 124.2 x 116.4 um (1.067) | place-part, CI |
-| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-10 |
+| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-11 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
 | SLVT share | at most 35% | 16.5% partition, 6.9% top | CI; top-place-10 |
@@ -86,21 +94,22 @@ extracted.
 | partition extracted timing | met at SS and FF | SS setup -145.1 ps, TT -15.4 ps, FF met; hold -7.4 ps SS, -17.0 ps FF; clock-pin slew 158.7 ps at 3 pins (TT) | part-signoff-05, open |
 | partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-05, open |
 | partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-05, open |
-| top clock tree | met at SS and FF | SS -101.1 ps, TNS -3,932.5 ps; FF hold -5.3 ps, 9,890 hold buffers | top-cts-06, open |
-| top global route | no overflow | 80, so no repair ran; SS setup -351.7 ps, hold -64.1 ps SS and -138.1 ps FF (0 overflows and -423.5 ps with the clock on M4-M7, top-grt-05) | top-grt-07, open |
-| top detailed route | clean | 44,469 router violations after one bounded pass (72,029 on the earlier floorplan, top-drt-03) | top-drt-04, open |
-| top extracted timing | met at SS and FF | SS setup -503.8 ps, FF hold -218.7 ps, 2,677 slew misses, port skew 142.5 ps against 47.15, clock-pin slew 165.6 ps against 60 | top-signoff-04, open |
-| top static IR drop | 1.5% | 13.25% VDD (one channel row between u_part1 and u_part2), 7.45% VSS (u_part3) | top-signoff-04, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the current top; sign-off in six pieces, every logic and function check passes; routing 34,067 violations and 7,804 shorts, 2,153 LVS shorts, 4,875 DRC markers | top-finish-04, top-signoff-04, open |
-| flat timing and clock-pin slew, routed | met | func setup -503.8 ps SS, hold -156.0 ps SS, -218.7 ps FF; -499.9 ps setup and -63.1 ps hold across the boundary; 365 clock pins over 60 ps, worst 478.6 ps (partition alone: 54, worst 162.0 ps) | flat-timing-03, clock-slew-04, clock-slew-05, open |
+| top clock tree | met at SS and FF | SS -112.7 ps, TNS -13,237.0 ps; hold met (+5.3 ps SS, 0.0 ps FF), 14,137 hold buffers | top-cts-07, open |
+| top global route | no overflow | 80, so no repair ran; SS setup -438.2 ps, hold -55.8 ps SS and -109.0 ps FF on the flow's constraints (a repair with the overflow did not end, top-grt-08) | top-grt-09, open |
+| top detailed route | clean | 37,105 router violations after one bounded pass (44,469 in top-drt-04) | top-drt-05, open |
+| top extracted timing | met at SS and FF | SS setup -376.0 ps, FF hold -141.2 ps (-503.8 and -218.7 ps in top-signoff-04), 2,252 slew misses, port skew 99.2 ps against 47.15 (142.5), clock-pin slew 146.2 ps against 60 (165.6) | top-signoff-05, open |
+| top static IR drop | 1.5% | 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-05, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the current top; sign-off in seven pieces, every logic and function check passes; routing 28,225 violations and 6,514 shorts, 2,109 LVS shorts, 3,625 DRC markers | top-finish-05, top-signoff-05, open |
+| flat timing and clock-pin slew, routed | met | func setup -549.4 ps SS, hold -94.0 ps SS, -141.2 ps FF; -549.4 ps setup and -65.3 ps hold across the boundary; 315 clock pins over 60 ps, worst 551.4 ps (partition alone: 54, worst 161.4 ps) | flat-timing-04, clock-slew-07, clock-slew-06, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-07, part-signoff-05) and on the top (top-drt-04,
-top-finish-04), every logic and function check of the top's sign-off and
-its macros, grid, placement and power checks (top-signoff-04), and the
+partition (part-drt-07, part-signoff-05) and on the top (top-drt-05,
+top-finish-05), every logic and function check of the top's sign-off and
+its macros, grid, placement, power, corners, parasitics, sdc, constrained
+and exceptions checks (top-signoff-05), and the
 project's own checks: four-state reset simulation, scan shift through all
 44 chains, floorplan and withdrawn-macro checks, coverage, flat timing
 across the hierarchy and clock-pin slew, each shown failing on a bad input
@@ -118,21 +127,27 @@ Open:
 - the wider partition floorplan of part-grt-15 (bank channels of
   12.96 um), tried before the west band was spread and not taken up;
 - the top's global route, which leaves 80 overflows with the clock on M6
-  and M7, so that the stage skips its repair, and its router, bounded at one
-  pass, which leaves 44,469 violations (top-grt-07, top-drt-04), and with
-  them 34,067 routing violations, 4,875 DRC markers and 2,153 LVS shorts
-  by sign-off's count (top-signoff-04);
-- the top's clock tree, whose gated branches still arrive about 250 ps
-  after the ungated tree once routed (top-grt-06), which is 256 ps of the
-  worst setup path at global route;
-- the top's static drop (13.25% against 1.5%), most of it in one cell
-  row of the channel between u_part1 and u_part2 that drops as a rail fed
-  only at its ends would (not yet traced in the layout), and the rest at the partitions' single feed nodes and in the
-  east band's rows (top-signoff-04, top-ir-01);
+  and M7, so that the stage skips its repair (a repair allowed with them
+  did not end: hold repair, past its buffer share after the tree's 14,137
+  hold buffers, could only resize, top-grt-08), and its router, bounded at
+  one pass, which leaves 37,105 violations (top-grt-09, top-drt-05), and
+  with them 28,225 routing violations, 3,625 DRC markers and 2,109 LVS
+  shorts by sign-off's count (top-signoff-05);
+- the top's clock tree, whose gated branches arrive late once routed: the
+  return path's two largest gates 173 and 187 ps and the passing bus's
+  second stage 135 to 140 ps later than at placement, against 15 ps for
+  the ungated tree (top-cts-08, on top-grt-07). A tree built on a heavier
+  clock wire estimate was worse at every corner (top-cts-08); earlier taps
+  for those gates were not tried;
+- the top's static drop (7.29% VDD, 7.45% VSS against 1.5%), now set by
+  the one node at which each partition's whole current enters the top's
+  grid (44 to 52 mV) and by the east band's rows (up to 23 mV VDD,
+  33 mV VSS) (top-signoff-05, top-ir-01);
 - a whole top `signoff run` within the machine's memory: the top is
-  signed off in pieces, of which lvs alone peaks at 26.9 GB;
+  signed off in pieces, of which the routing piece peaks at 17.3 GB and
+  lvs at 16.3 GB;
 - flat timing and clock-pin slew, which run on the routed levels and fail
-  (flat-timing-03, clock-slew-04, clock-slew-05). Flat timing counts 86
+  (flat-timing-04, clock-slew-07, clock-slew-06). Flat timing counts 86
   drivers as unannotated: 78 sequencer inputs that no packet reads and 8
   descriptor macro outputs (rd_out[63:56]), none of which drives a load;
   the check still counts them as misses.
