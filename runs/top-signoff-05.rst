@@ -29,10 +29,13 @@ mutants    mutants                                         4 min     2.4 GB
 =========  ==============================================  ========  ==========
 
 A first power piece started while the partition's whole run was still
-writing its report. It read no power for the partitions (57.3 mW in all,
-against 355.2 mW) and found a drop of 1.39%, which its ``pending`` check
+writing its report. Its totals hold no power for the partitions
+(57.3 mW in all, of which 28.4 mW in macros, against 355.2 mW) and found a drop of 1.39%, which its ``pending`` check
 then failed as a row with nothing under it. That piece is void; the piece
-in the table ran after the partition's run had ended.
+in the table ran after the partition's run had ended. The pieces do not
+run ``record``, ``frozen``, ``rebuilt``, ``goals`` or ``faults``, which a
+whole run would add; the configuration names no frozen table, rebuilt
+view, goal or fault.
 
 2. What the tools reported
 ==========================
