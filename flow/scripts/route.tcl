@@ -67,15 +67,16 @@ if {$step eq "global"} {
   # With 5,323 overflows left, each incremental reroute after repair ran for
   # over twenty minutes (part-grt-14). A level therefore names the overflow
   # up to which it repairs here (GRT_REPAIR_OVERFLOW_LIMIT, default none).
-  # Without this repair the routed levels lost 150 to 190 ps of setup
-  # against the tree stage and missed hold (part-signoff-04,
+  # Without this repair the partition lost 150 ps of setup against the tree
+  # stage and the top 400 ps, and both missed hold (part-signoff-04,
   # top-signoff-04). Above the limit, detailed routing starts from the
   # timing printed here.
   estimate_parasitics -global_routing
   corner_slack 5_1_before_repair
 
   set repair_limit [expr {[info exists ::env(GRT_REPAIR_OVERFLOW_LIMIT)] ? $::env(GRT_REPAIR_OVERFLOW_LIMIT) : 0}]
-  if {$overflow <= $repair_limit} {
+  set repaired [expr {$overflow <= $repair_limit}]
+  if {$repaired} {
     puts "route: repair with $overflow overflows (limit $repair_limit)"
     repair_design
     global_route -start_incremental
@@ -103,7 +104,7 @@ if {$step eq "global"} {
   # pass takes every level to GDS and sign-off however far it misses, and
   # the miss is then read in the extracted figures.
   set slow_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  if {$overflow <= $repair_limit && $slow_setup < -30} {
+  if {$repaired && $slow_setup < -30} {
     puts [format "route: setup WNS %.1f ps at global route, beyond the -30 ps from which routing is expected to close" $slow_setup]
   }
 
