@@ -63,10 +63,12 @@ report or a failing test in its commit message.
 The figures below come from the runs that each row names; the commit
 column of `runs/runs.csv` gives the flow each run used. The partition's
 and the top's current figures come from the flow files of commit 9c1a4bd
-(part-drt-07, part-signoff-05, top-drt-05, top-signoff-05); the commits
-after it change records and documents only. Those marked CI were made by
-`.ci/run` on a clean clone of commit aead6f3 with an empty HOME (16
-passed, 0 failed). Timing is at SS 0.63 V 100 C
+(part-drt-07, part-signoff-05, top-drt-05, top-signoff-05). The commits
+after it change records and documents, and in 0b201fa a comment and one
+expression of `route.tcl` that leave its behaviour as it was; that file's
+content re-runs both levels' global route on the next build. Those marked
+CI were made by `.ci/run` on a clean clone of commit 0b201fa with an empty
+HOME (16 passed, 0 failed). Timing is at SS 0.63 V 100 C
 with 5% OCV (10% on the typical-only SRAM views). Placed figures have an
 ideal clock and estimated wires, so they are estimates until the layout is
 extracted.
