@@ -27,15 +27,16 @@ TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMO
 # database overflowed by 237,029 after two iterations; with these, by 27,801
 # after ten (top-place-05). Each iteration takes about three minutes here, so
 # they are bounded, and the overflow left goes to the detailed router. Its
-# first pass took 20 minutes and left 37,105 violations (top-drt-05), and it
-# now has four; the violations left are counted in the stage's log and in
+# first pass took 20 minutes and left 37,105 violations (top-drt-05). Four
+# passes left 1,180, the fourth taking 4.4 minutes (top-drt-06), so it now
+# has twelve; the violations left are counted in the stage's log and in
 # sign-off. The router held 36.9 GB in its first pass on 10 threads, and
 # 21.8 GB a tenth into it on 5 threads against 22.8 GB on 10: its memory
 # grows with the routes, not the threads, so it needs the machine to itself.
 TOP_GRT_ADJUSTMENTS    := M2 0.3 M3 0.25 M4-M7 0.1
 TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
-TOP_DRT_END_ITER       := 3
+TOP_DRT_END_ITER       := 11
 
 # The top's global route leaves 80 overflows on M6 and M7 (top-grt-07),
 # which skip its repair: routed, setup fell from -101.1 ps at the tree to

@@ -304,7 +304,17 @@ macro_balance
 set hold_margin 5
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
+
+# Hold repair may use the delay cells, which the platform bars with its
+# other fractional-drive cells. Built of BUFx2 alone, the 14,137 hold
+# buffers of top-cts-07 put five to eight on every passing bus input and
+# filled the north band, where the router left most of its violations
+# (top-signoff-06). HB4xp67 gives about two and a half times the delay of
+# BUFx2 at the fast corner for 1.4 times its area.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose
