@@ -316,6 +316,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 set_dont_use $delay_cells
 
+# A hold repair inserts one cell type only, and skips an endpoint whose
+# setup slack is below that cell's delay. The delay cells alone left hold
+# at -52.2 ps slow and -39.5 ps fast (top-cts-10), so BUFx2 mends the rest.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+
 detailed_placement
 check_placement -verbose
 global_connect
