@@ -61,7 +61,8 @@ early-top: synth-top
 # of each (the partition first, since the top's levels check reads its run),
 # and the project's own checks. Every step runs even when one before it
 # fails, and the target fails if any did. Flat timing reads each level's
-# extracted netlist and parasitics from its sign-off run.
+# extracted netlist and parasitics from its sign-off run. Each whole run
+# writes its figures to runs/signoff.csv.
 SIGNOFF_PART_OUT := $(BUILD)/signoff/tsb_part
 SIGNOFF_TOP_OUT  := $(BUILD)/signoff/tsb_top
 SIGNOFF_STEPS    := views-part signoff-part check-floorplan-part scan-sim-part \
@@ -78,16 +79,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-part: views-part
-	$(SIGNOFF) run signoff/tsb_part.toml -j $(THREADS) --out $(SIGNOFF_PART_OUT)
+	$(SIGNOFF) run signoff/tsb_part.toml -j $(THREADS) --record --out $(SIGNOFF_PART_OUT)
 
-# The top's checks run two at a time: run alone, its routing check held
-# 18.4 GB and lvs 17.2 GB, and the machine has 47 GB (top-signoff-06). Two
-# at a time the whole run stayed within 15 GB until it was stopped after 75
-# minutes (top-signoff-07).
-SIGNOFF_TOP_JOBS ?= 2
+# The top's run gets four cores: run alone, its routing check held 18.4 GB
+# and lvs 17.2 GB, and the machine has 47 GB (top-signoff-06). On two cores
+# the whole run stayed within 15 GB, but its drc was still running when it
+# was stopped after 75 minutes (top-signoff-07).
+SIGNOFF_TOP_JOBS ?= 4
 
 signoff-top: views-top
-	$(SIGNOFF) run signoff/tsb_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_TOP_OUT)
+	$(SIGNOFF) run signoff/tsb_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_TOP_OUT)
 
 SIGNOFF_FLAT = FLAT_PART_V=$(abspath $(SIGNOFF_PART_OUT))/layout/final.v \
 	FLAT_PART_SPEF=$(abspath $(SIGNOFF_PART_OUT))/parasitics/{corner}.spef \

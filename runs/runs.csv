@@ -123,3 +123,7 @@ flat-timing-05,2026-12-25 22:23,b03c149,both,flat timing (routed),-516.2,-252651
 clock-slew-08,2026-12-25 22:30,b03c149,tsb_part,clock slew (routed),,,,,,,,,own check on part-signoff-06; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A (the same as clock-slew-06)
 clock-slew-09,2026-12-25 22:27,b03c149,both,clock slew (routed),,,,,,,,,own check on part-signoff-06 and top-signoff-06; 314 pins over 60 ps typical; worst 529.6 ps at u_part1/clkbuf_0_gclk/A
 top-signoff-07,2026-12-26 00:12,b03c149,tsb_top,sign-off (whole -j 2; stopped),,,,,,8402.1,65797,14.2,make signoff-top on top-finish-06; stopped after 75 min with drc running; 21 checks ended (3 N/A) with the results of top-signoff-06; sign-off process at most 12.3 GB when read; routing drc ir clocks macros sdc constrained exceptions mutants levels not reached
+part-grt-20,2026-12-26 01:17,b03c149,tsb_part,hold repair after the second global route (trial),-92.1,-408.2,-129.1,1596,,,,,scratch script on the database of part-grt-19; incremental global route opened before a hold repair; GRT-0232 (congestion too high) stopped it after about 280 iterations; worst hold stayed -104.0 ps FF (detoured leaf clock); TNS -27506 to -5427 ps before the stop; not taken
+top-cts-10,2026-12-26 01:21,4777117,tsb_top,cts (stopped),-113.4,-11986.2,-52.2,,,8009.1,57907,13.5,hold repair with the HB delay cells freed: HB4xp67 chosen; endpoints with little setup slack left (-52.2 ps SS / -39.5 ps FF hold); stopped at the start of its global route; a second hold pass with BUFx2 added
+top-cts-11,2026-12-26 01:39,ca964f2,tsb_top,cts,-113.4,-14584.5,9.7,,,8010.0,57919,13.5,6247 HB4xp67 and 12 BUFx2 for hold (14137 BUFx2 in top-cts-07); FF hold -5.0 ps; 7878 fewer cells and 392 um2 less; three cells on a passing bus input (six to nine)
+top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,80,,8010.0,57919,13.5,tree of top-cts-11; 80 overflows so no repair; worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads
