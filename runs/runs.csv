@@ -127,3 +127,6 @@ part-grt-20,2026-12-26 01:17,b03c149,tsb_part,hold repair after the second globa
 top-cts-10,2026-12-26 01:21,4777117,tsb_top,cts (stopped),-113.4,-11986.2,-52.2,,,8009.1,57907,13.5,hold repair with the HB delay cells freed: HB4xp67 chosen; endpoints with little setup slack left (-52.2 ps SS / -39.5 ps FF hold); stopped at the start of its global route; a second hold pass with BUFx2 added
 top-cts-11,2026-12-26 01:39,ca964f2,tsb_top,cts,-113.4,-14584.5,9.7,,,8010.0,57919,13.5,6247 HB4xp67 and 12 BUFx2 for hold (14137 BUFx2 in top-cts-07); FF hold -5.0 ps; 7878 fewer cells and 392 um2 less; three cells on a passing bus input (six to nine)
 top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,80,,8010.0,57919,13.5,tree of top-cts-11; 80 overflows so no repair; worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads
+top-drt-07,2026-12-26 02:37,ca964f2,tsb_top,detailed route,-509.3,-143580.9,-57.7,80,3,8010.0,57919,13.5,global route of top-grt-11; twelve passes on 14 threads in 44.7 min (31921 / 8117 / 7508 / 424 / 55 / 16 / 16 / 3 and 3 after each of the last four); peak 40.3 GB; alone; the 3 markers are M4 spacing between stacked staging macros and the rdata[0] wire of the macro above
+top-finish-07,2026-12-26 02:48,ca964f2,tsb_top,finish,-475.3,-228284.5,-95.9,,3,8010.0,57919,13.5,route of top-drt-07 filled and merged with the GDS of part-drt-08; 325 MB GDS; views SS TT FF one corner a session; flow extraction: SS hold -95.9 ps (descriptor macro into ag_barrier, whose gated clock arrives at 929.2 ps) and FF hold -152.3 ps on the flow constraints
+part-grt-21,2026-12-26 03:03,ca964f2,tsb_part,cts and global route with delay cells for hold (trial),-203.8,-5036.4,-22.4,1604,,3600.2,24547,44.1,scratch cts.tcl with the top's delay-cell hold repair; 2209 HB4xp67 and 20 BUFx2 (3606 BUFx2 before); setup at the tree -19.8 ps (+4.7); global route overflow 1604 (1675), setup -203.8 ps (-188.0), FF hold -22.4 ps (-43.8); not taken
