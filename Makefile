@@ -98,8 +98,12 @@ SIGNOFF_FLAT = FLAT_PART_V=$(abspath $(SIGNOFF_PART_OUT))/layout/final.v \
 flat-timing-routed:
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_FLAT)
 
+# Both checks run even when the first fails.
 clock-slew-routed:
-	$(MAKE) --no-print-directory clock-slew clock-slew-part $(SIGNOFF_FLAT)
+	@rc=0; \
+	$(MAKE) --no-print-directory clock-slew $(SIGNOFF_FLAT) || rc=1; \
+	$(MAKE) --no-print-directory clock-slew-part $(SIGNOFF_FLAT) || rc=1; \
+	exit $$rc
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -130,3 +130,9 @@ top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,
 top-drt-07,2026-12-26 02:37,ca964f2,tsb_top,detailed route,-509.3,-143580.9,-57.7,80,3,8010.0,57919,13.5,global route of top-grt-11; twelve passes on 14 threads in 44.7 min (31921 / 8117 / 7508 / 424 / 55 / 16 / 16 / 3 and 3 after each of the last four); peak 40.3 GB; alone; the 3 markers are M4 spacing between stacked staging macros and the rdata[0] wire of the macro above
 top-finish-07,2026-12-26 02:48,ca964f2,tsb_top,finish,-475.3,-228284.5,-95.9,,3,8010.0,57919,13.5,route of top-drt-07 filled and merged with the GDS of part-drt-08; 325 MB GDS; views SS TT FF one corner a session; flow extraction: SS hold -95.9 ps (descriptor macro into ag_barrier, whose gated clock arrives at 929.2 ps) and FF hold -152.3 ps on the flow constraints
 part-grt-21,2026-12-26 03:03,ca964f2,tsb_part,cts and global route with delay cells for hold (trial),-203.8,-5036.4,-22.4,1604,,3600.2,24547,44.1,scratch cts.tcl with the top's delay-cell hold repair; 2209 HB4xp67 and 20 BUFx2 (3606 BUFx2 before); setup at the tree -19.8 ps (+4.7); global route overflow 1604 (1675), setup -203.8 ps (-188.0), FF hold -22.4 ps (-43.8); not taken
+part-signoff-07,2026-12-26 02:56,b03c149,tsb_part,sign-off,-145.1,,-17.0,,2,3636.1,25924,44.6,whole run on 8 cores in make signoff (top-signoff-08) on the layout of part-drt-08; SIGNOFF OPEN 20 passed; every figure the same as part-signoff-06; runs/signoff.csv unchanged
+top-signoff-08,2026-12-26 04:46,ca964f2,tsb_top,sign-off (whole),-421.1,,-152.3,,0,8010.0,57919,13.5,make signoff over the build folder; whole run on 4 cores in 109 min at up to 23.3 GB; SIGNOFF FAIL on the stale pending row of drc alone (no marker in the sampled windows); routing 3 violations and no shorts; 1 LVS short; setup -421.1 ps SS; hold -95.9 SS / -152.3 FF; port skew 137.6 ps; clock-pin slew 146.7 ps at 4 pins; slew 2261 pins; IR 7.29/7.45%; 354.2 mW
+flat-timing-06,2026-12-26 04:55,ca964f2,both,flat timing (routed),-582.3,-294308.1,-152.3,,,,,,own check in make signoff (top-signoff-08) on part-signoff-07 and top-signoff-08; 70 findings; func setup -582.3 ps SS (bc_lane_bank[50] into u_part0 hit registers) and -141.1 ps FF; hold -95.9 ps SS and -152.3 ps FF; across the boundary hold -15.8 ps SS and -44.9 ps FF (lsu_req_wdata into u_part1)
+clock-slew-10,2026-12-26 04:58,ca964f2,both,clock slew (routed),,,,,,,,,own check in make signoff (top-signoff-08); 286 pins over 60 ps typical; worst 493.4 ps at u_part1/clkbuf_0_gclk/A; the partition-alone check of the same step did not start since make stopped at this one (Makefile fixed)
+clock-slew-11,2026-12-26 05:03,ca964f2,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-07 run by hand after make signoff; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A (the same as clock-slew-08)
+part-mutants-01,2026-12-26 05:00,ca964f2,tsb_part,bench and mutants,,,,,,,,,signoff --only bench and mutants after a workload sequence across rows 127 and 128; survivor 11 (bank_hit[27] of g_bank[1] stuck at 1 in the row mask) now caught; bench_cycles 5553 to 5585, other figures unchanged

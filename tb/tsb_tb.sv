@@ -1807,7 +1807,29 @@ module tsb_tb;
     $display("FIGURE mixed_returns_per_kcycle %0d", group_rate(4));
 
     pass_traffic = 1'b0;
+    rows_across_macros();
     scan_rows(0, ROWS - 1);
+  endtask
+
+  // Tiles at half a row's pitch from the start of row 127, the last row of
+  // a bank's first macro. The first pass writes tile rows 0 and 1 in row 127
+  // while lanes 16 to 31 carry row 128, and the replay writes row 128 while
+  // lanes 0 to 15 still carry row 127. A row bit of a lane that is not on
+  // the bank therefore moves the bank's write to another word.
+  task automatic rows_across_macros();
+    layout_t layouts [$];
+    layout_t layout;
+    layout.tiled       = 1'b1;
+    layout.pitch       = BANK_BITS + 2;
+    layout.mode        = MODE_PLAIN;
+    layout.mask        = '1;
+    layout.single_pass = 1'b0;
+    for (int offset = 0; offset < BANKS * 4; offset += 32) begin
+      layout.base = 127 * BANKS * 8 + offset;
+      layouts.push_back(layout);
+    end
+    run_layouts(layouts, 1'b0);
+    wait_idle("rows across macros");
   endtask
 
   // ===========================================================================

@@ -14,7 +14,7 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 ![tsb_part routed in twenty passes and filled (part-drt-08, the same layout as part-drt-07)](runs/img/tsb_part_route.png)
 
-![tsb_top routed in four passes and filled, with the partition of part-drt-08 (top-drt-06, top-finish-06)](runs/img/tsb_top_route.png)
+![tsb_top routed in twelve passes and filled, with the partition of part-drt-08 (top-drt-07, top-finish-07)](runs/img/tsb_top_route.png)
 
 ![tsb_top placed (top-place-11)](runs/img/tsb_top_place.png)
 
@@ -26,7 +26,7 @@ and branch coverage is measured in CI.
 
 The partition runs through the flow to GDS, hand-off views and a whole
 `signoff run` in both modes, which ends SIGNOFF OPEN: 20 checks pass and
-every miss stands in `signoff/pending` (part-drt-08, part-signoff-06, the
+every miss stands in `signoff/pending` (part-drt-08, part-signoff-07, the
 same figures as part-drt-07 and part-signoff-05). Placed at a density of
 0.60, which spreads the west band's crossbar over the whole band, its
 global route has 1,675 overflows, and its router, allowed twenty passes,
@@ -34,32 +34,41 @@ leaves 211 violations, 127 of them where the global route takes wires
 across the east macro column. Sign-off counts 298 routing violations, 2
 DRC markers and 8 LVS shorts, SS setup -145.1 ps and FF hold -17.0 ps. No
 repair runs after its global route: an incremental reroute after repair
-did not end (part-grt-17), and a whole second route after repair left FF
+did not end (part-grt-17), a whole second route after repair left FF
 hold worse than no repair at all (-43.8 ps at global route): -77.4 ps with
-hold buffers (part-grt-18) and -129.1 ps without them (part-grt-19).
+hold buffers (part-grt-18) and -129.1 ps without them (part-grt-19), and
+an incremental route cannot carry a hold repair on the overflowing route
+either (part-grt-20).
 
-The top of the current flow is placed, clocked, routed in four router
+The top of the current flow is placed, clocked, routed in twelve router
 passes and filled into a GDS with the routed partition, and its views are
-written (top-place-11, top-cts-07, top-grt-10, top-drt-06, top-finish-06).
-Its clock nets are routed on M6 and M7, which on the same tree cut the
-slow-corner hold misses at global route from -170.2 to -51.9 ps
-(top-grt-06). The two cell rows whose rails the grid fed only from the
-channels' ends are cut over the partitions' width (top-place-11), which
-took the static drop on VDD from 13.25% to 7.29%. The global route leaves
-80 overflows, and a repair allowed with them did not end within the
-session (top-grt-08), so none runs. The router's four passes leave 1,180
-violations (37,105 after one, top-drt-05); it holds 40.7 GB, so no other
-large job can run beside it. Its sign-off ran in seven pieces side by
-side, each with its own output folder (top-signoff-06): every logic and
-function check passes, as do macros, grid, placement, power, corners,
-parasitics, sdc, constrained, exceptions and mutants. Open are setup
--369.4 ps and hold -131.3 ps, port skew 96.5 ps against 47.15, clock-pin
-slew 146.3 ps against 60 at 21 pins, slew at 2,317 pins, a static drop of
-7.29% / 7.45% against 1.5% (set by the one node at which each partition's
-current enters), 1,137 routing violations (872 at the north edge, where
-the passing bus's input pins stand), 115 LVS shorts and 180 DRC markers,
-and levels, which reads the partition's OPEN run. The open items stand in
-`signoff/pending`.
+written (top-place-11, top-cts-11, top-grt-11, top-drt-07, top-finish-07).
+Its hold repair after the tree uses the HB4xp67 delay cell first and BUFx2
+for what that leaves: 6,247 delay cells took the place of 14,137 BUFx2,
+which had filled the north band under the passing bus pins with five to
+eight buffers on every input (top-cts-11). The router then converges: 3
+violations after twelve passes, against 1,180 after four (top-drt-06).
+Its clock nets are routed on M6 and M7 (top-grt-06), and the global route
+leaves 80 overflows there, so no repair runs after it (a repair allowed
+with them did not end, top-grt-08).
+
+`make signoff` ran over the build folder, where every flow stage was up
+to date, and ran each of its steps to the end (top-signoff-08). The
+top's whole `signoff run` ended for the first time, in 109 minutes on
+four cores. Every logic and function check passes, as do macros, grid,
+placement, power, corners, parasitics, sdc, constrained, exceptions,
+crossings and mutants, and the drc deck finds no marker in the windows
+that it ran on. The run says SIGNOFF FAIL on one item, the pending row of
+the top's drc that this layout no longer breaks; the row is removed and
+the run was not repeated within the session. Open are 3 routing
+violations (the lower pins of the stacked staging macros), 1 LVS short
+at the partitions' `lsu_rsp_rdata[46]` pins, setup -421.1 ps and hold
+-152.3 ps, port skew 137.6 ps against 47.15, clock-pin slew 146.7 ps
+against 60 at 4 pins, slew at 2,261 pins, a static drop of 7.29% / 7.45%
+against 1.5% (set by the one node at which each partition's current
+enters), and levels, which reads the partition's OPEN run. Setup, hold
+and port skew are set by late gated clock branches: the `ag` and `pa`
+clock gates take their clock from a leaf buffer 190 um south of them.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
@@ -67,12 +76,18 @@ report or a failing test in its commit message.
 
 The figures below come from the runs that each row names; the commit
 column of `runs/runs.csv` gives the flow each run used. The partition's
-and the top's current figures come from the flow files of commit b03c149
-(part-drt-08, part-signoff-06, top-drt-06, top-signoff-06, flat-timing-05,
-clock-slew-08, clock-slew-09); the commits after it change records,
-documents, the README and a Makefile comment only. Those marked CI were
-made by `.ci/run` on a clean clone of commit 32ed18e with an empty HOME
-(16 passed, 0 failed). Timing is at SS 0.63 V 100 C with 5% OCV (10% on
+current figures come from the flow files of commit b03c149 (part-drt-08,
+part-signoff-07, clock-slew-11), whose partition files are unchanged
+since, and the top's from the flow files of commit ca964f2 (top-cts-11,
+top-drt-07, top-signoff-08, flat-timing-06, clock-slew-10), run by
+`make signoff` with the Makefile of commit 8ec7ee9. The commits after
+them change records, documents, the README, the Makefile's clock-slew
+step (both of its checks now run when the first fails) and the testbench,
+whose workload now ends with a sequence that catches the partition's one
+surviving mutant (part-mutants-01; only `bench_cycles` changes, from 5,553
+to 5,585, and the whole runs above used the bench before it). Those
+marked CI were made by `.ci/run` on a clean clone of commit CI_COMMIT with
+an empty HOME (CI_COUNT). Timing is at SS 0.63 V 100 C with 5% OCV (10% on
 the typical-only SRAM views). Placed figures have an ideal clock and
 estimated wires, so they are estimates until the layout is extracted.
 
@@ -96,29 +111,31 @@ estimated wires, so they are estimates until the layout is extracted.
 | partition setup and hold after the clock tree | met at SS and FF | SS +4.7 ps, FF hold +1.9 ps, 3,598 hold buffers | part-grt-16 |
 | partition global route | no overflow | 1,675 after 30 iterations, handed to the detailed router (5,323 at a density of 0.85, part-grt-14); a second route after repair overflowed 3,122 times and lost hold (part-grt-18) | part-grt-16, part-drt-08, open |
 | partition detailed route | clean | 211 router violations after twenty passes, 199 to 408 over the last four (2,821 after five, part-drt-06) | part-drt-07, part-drt-08, open |
-| partition extracted timing | met at SS and FF | SS setup -145.1 ps, TT -15.4 ps, FF met; hold -7.4 ps SS, -17.0 ps FF; clock-pin slew 158.7 ps at 3 pins (TT) | part-signoff-06, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-06, open |
-| partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-06, open |
-| top clock tree | met at SS and FF | SS -112.7 ps, TNS -13,237.0 ps; hold met (+5.3 ps SS, 0.0 ps FF), 14,137 hold buffers | top-cts-07, open |
-| top global route | no overflow | 80, so no repair ran; SS setup -438.2 ps, hold -55.8 ps SS and -109.0 ps FF on the flow's constraints (a repair with the overflow did not end, top-grt-08) | top-grt-10, open |
-| top detailed route | clean | 1,180 router violations after four passes (37,105 after one, top-drt-05) | top-drt-06, open |
-| top extracted timing | met at SS and FF | SS setup -369.4 ps, FF hold -131.3 ps (-376.0 and -141.2 ps in top-signoff-05), 2,317 slew misses, port skew 96.5 ps against 47.15 (99.2), clock-pin slew 146.3 ps against 60 | top-signoff-06, open |
-| top static IR drop | 1.5% | 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-06, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the current top; sign-off in seven pieces, every logic and function check passes; routing 1,137 violations and 251 shorts, 115 LVS shorts, 180 DRC markers (28,225, 6,514, 2,109 and 3,625 after one router pass) | top-finish-06, top-signoff-06, open |
-| flat timing and clock-pin slew, routed | met | func setup -516.2 ps SS, hold -82.6 ps SS, -131.3 ps FF; -516.2 ps setup and -58.7 ps hold across the boundary; 314 clock pins over 60 ps, worst 529.6 ps (partition alone: 54, worst 161.4 ps) | flat-timing-05, clock-slew-09, clock-slew-08, open |
+| partition extracted timing | met at SS and FF | SS setup -145.1 ps, TT -15.4 ps, FF met; hold -7.4 ps SS, -17.0 ps FF; clock-pin slew 158.7 ps at 3 pins (TT) | part-signoff-07, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-07, open |
+| partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-07, open |
+| top clock tree | met at SS and FF | SS -113.4 ps, TNS -14,584.5 ps; hold +9.7 ps SS, -5.0 ps FF; 6,247 HB4xp67 and 12 BUFx2 for hold (14,137 BUFx2 in top-cts-07) | top-cts-11, open |
+| top global route | no overflow | 80, so no repair ran; SS setup -509.3 ps (the flow-only scan_en path), hold -57.7 ps SS and -113.5 ps FF on the flow's constraints (a repair with the overflow did not end, top-grt-08) | top-grt-11, open |
+| top detailed route | clean | 3 router violations after twelve passes, the lower pins of the stacked staging macros (1,180 after four, top-drt-06) | top-drt-07, open |
+| top extracted timing | met at SS and FF | SS setup -421.1 ps, FF hold -152.3 ps (-369.4 and -131.3 ps in top-signoff-06), 2,261 slew misses, port skew 137.6 ps against 47.15 (96.5), clock-pin slew 146.7 ps against 60 at 4 pins | top-signoff-08, open |
+| top static IR drop | 1.5% | 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-08, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the current top; whole run in 109 minutes: SIGNOFF FAIL on the stale pending row of drc alone (drc finds no marker), 21 checks pass; routing 3 violations and no shorts, 1 LVS short (1,137, 251, 115 and 180 DRC markers in top-signoff-06) | top-finish-07, top-signoff-08, open |
+| flat timing and clock-pin slew, routed | met | func setup -582.3 ps SS, -141.1 ps FF; hold -95.9 ps SS, -152.3 ps FF; -582.3 ps setup and -44.9 ps hold across the boundary; 286 clock pins over 60 ps, worst 493.4 ps (partition alone: 54, worst 161.4 ps) | flat-timing-06, clock-slew-10, clock-slew-11, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-08, part-signoff-06) and on the top (top-drt-06,
-top-finish-06), every logic and function check of the top's sign-off and
-its macros, grid, placement, power, corners, parasitics, sdc, constrained
-and exceptions checks (top-signoff-06), and the
-project's own checks: four-state reset simulation, scan shift through all
-44 chains, floorplan and withdrawn-macro checks, coverage, flat timing
-across the hierarchy and clock-pin slew, each shown failing on a bad input
-in CI.
+partition (part-drt-08) and on the top (top-drt-07, top-finish-07), a
+`make signoff` over the build folder that ran every step to its end, with
+the whole `signoff run` of each level (part-signoff-07, top-signoff-08),
+every logic and function check of the top's sign-off and its macros,
+grid, placement, power, corners, parasitics, sdc, constrained, exceptions
+and crossings checks, the top's drc on the windows that the deck ran on,
+and the project's own checks: four-state reset simulation, scan shift
+through all 44 chains, floorplan and withdrawn-macro checks, coverage,
+flat timing across the hierarchy and clock-pin slew, each shown failing
+on a bad input in CI.
 
 Open:
 
@@ -129,41 +146,42 @@ Open:
   slew and clock-pin slew, which no repair after routing has touched (both
   trials of one broke the reroute, eco-01 and eco-02) and no repair after
   global routing either: with its 1,675 overflows the incremental reroute
-  after repair did not end (part-grt-17), and a whole second route after
-  repair lost hold (part-grt-18, part-grt-19); and its static drop of
-  0.547%;
+  after repair did not end (part-grt-17), a whole second route after
+  repair lost hold (part-grt-18, part-grt-19), and a hold repair on an
+  incremental route stopped with GRT-0232 (part-grt-20); and its static
+  drop of 0.547%. Both repairs wait for a global route without overflow,
+  which needs a floorplan that keeps those wires out of the macro column.
+  Delay cells for hold, as at the top, took 71 overflows off but lost
+  16 ps of setup (part-grt-21), so the partition's flow is unchanged;
 - the wider partition floorplan of part-grt-15 (bank channels of
   12.96 um), tried before the west band was spread and not taken up;
 - the top's global route, which leaves 80 overflows with the clock on M6
   and M7, so that the stage skips its repair (a repair allowed with them
-  did not end: hold repair, past its buffer share after the tree's 14,137
-  hold buffers, could only resize, top-grt-08), and its router, bounded at
-  four passes, which leaves 1,180 violations (top-drt-06), and with them
-  1,137 routing violations, 180 DRC markers and 115 LVS shorts by
-  sign-off's count, most at the north edge's passing bus input pins
-  (top-signoff-06). The fourth pass took 4.4 minutes; more passes were not
-  run;
-- the top's clock tree, whose gated branches arrive late once routed:
-  on the current placement `ag_clk` and `pa_clk` 96 and 98 ps and six
-  of the passing bus's second stages about 70 ps more than the ungated
-  tree, between placement and global route. A tree built on a heavier clock
-  wire estimate was worse at every corner (top-cts-08); moving the late
-  gates to earlier taps, in two rounds on a global route, took the mean
-  distance of the registers' clocks from the ungated tree from 47 to
-  19 ps but did not converge and left setup and hold no better
-  (top-cts-09), so it is not in the flow;
+  did not end, top-grt-08), and the router's last 3 violations, at the
+  lower pins of the stacked staging macros, which need a gap in the stack
+  (top-drt-07);
+- the top's one LVS short, which joins VDD, VSS and the nets of
+  `lsu_rsp_rdata[46]` of `u_part0` and `u_part1` at the partitions' east
+  edge and was not traced further (top-signoff-08);
+- the top's clock tree, whose gated branches arrive late once routed.
+  The `ag` and `pa` clock gates take their clock from
+  `clkbuf_leaf_20_gclk`, 190 um south of them, through three buffers that
+  repair added on that wire, so `ag_clk` reaches its registers at 929 ps
+  SS against a mean of 727 ps (top-drt-07); this sets the worst setup,
+  hold and much of the port skew (137.6 ps, top-signoff-08). A tree built
+  on a heavier clock wire estimate was worse at every corner (top-cts-08),
+  and moving the late gates to earlier taps in two rounds on a global
+  route did not converge (top-cts-09);
 - the top's static drop (7.29% VDD, 7.45% VSS against 1.5%), set by the one
   node at which each partition's whole current enters the top's grid (44
   to 52 mV) and by the east band's rows (up to 23 mV VDD, 33 mV VSS)
-  (top-signoff-06, top-ir-01);
-- a whole top `signoff run`: the top is signed off in seven pieces side by
-  side, of which the routing piece peaks at 18.4 GB and lvs at 17.2 GB.
-  `make signoff-top` runs it whole two checks at a time; started once, it
-  stayed within 15 GB but had ended 21 of its checks after 75 minutes
-  and was stopped (top-signoff-07). `make signoff` from a clean checkout
-  was not run;
+  (top-signoff-08, top-ir-01);
+- a whole top `signoff run` without the stale drc row, whose removal came
+  after top-signoff-08, and `make signoff` from a clean checkout with an
+  empty build folder, which was not run; top-signoff-08 reused every flow
+  stage from the build folder by its content key;
 - flat timing and clock-pin slew, which run on the routed levels and fail
-  (flat-timing-05, clock-slew-09, clock-slew-08). Flat timing counts 86
+  (flat-timing-06, clock-slew-10, clock-slew-11). Flat timing counts 86
   drivers as unannotated: 78 sequencer inputs that no packet reads and 8
   descriptor macro outputs (rd_out[63:56]), none of which drives a load;
   the check still counts them as misses.
@@ -182,7 +200,7 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `bash .ci/run` | the test command: `make ci` after installing what it uses |
 | `make ci` | lock, design and testbench checks at both levels, coverage, the reference model's tests, the script self-tests, the partition flow through global placement with its floorplan check and scan simulation, and early sign-off of both levels |
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff run` of each, and every own check; each step runs even if one before it fails |
-| `make signoff-part`, `make signoff-top` | the whole `signoff run` of one level on its views; the top's runs two checks at a time (`SIGNOFF_TOP_JOBS`) |
+| `make signoff-part`, `make signoff-top` | the whole `signoff run` of one level on its views, which writes its figures to `runs/signoff.csv`; the top's runs on four cores (`SIGNOFF_TOP_JOBS`) |
 | `make place-part`, `make place-top` | synthesis, scan-flop swap, floorplan, grid, global placement |
 | `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, fill and GDS, and hand-off views |
 | `make cts-views-part` | views of the partition's clock tree database, which the top's back end is timed against |
