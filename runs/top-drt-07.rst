@@ -57,5 +57,8 @@ hold path runs from the descriptor macro into ``u_return_path.ag_barrier``,
 whose clock arrives at 929.2 ps through the ``u_ag_gate`` branch, against
 572.8 ps at the macro: three buffers inserted on the clock's long wires
 and four levels of the gated tree at 38 to 66 ps each. This is the late
-gated branch named under clocks in signoff/pending. Sign-off's figures
-come from ``top-signoff-08``.
+gated branch named under clocks in signoff/pending. The tree stage's
+database of ``top-cts-11`` already has it: ``clkbuf_leaf_20_gclk`` stands
+at (91.6, 187.2) um beside the ``delaybuf_1_gclk`` chain that it also
+drives, while the two gates that it clocks through ``wire44375`` stand at
+y 365 and 378 um. Sign-off's figures come from ``top-signoff-08``.

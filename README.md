@@ -86,10 +86,11 @@ step (both of its checks now run when the first fails) and the testbench,
 whose workload now ends with a sequence that catches the partition's one
 surviving mutant (part-mutants-01; only `bench_cycles` changes, from 5,553
 to 5,585, and the whole runs above used the bench before it). Those
-marked CI were made by `.ci/run` on a clean clone of commit CI_COMMIT with
-an empty HOME (CI_COUNT). Timing is at SS 0.63 V 100 C with 5% OCV (10% on
-the typical-only SRAM views). Placed figures have an ideal clock and
-estimated wires, so they are estimates until the layout is extracted.
+marked CI were made by `.ci/run` on a clean clone of commit db13481 with
+an empty HOME (16 passed, 0 failed). Timing is at SS 0.63 V 100 C with
+5% OCV (10% on the typical-only SRAM views). Placed figures have an ideal
+clock and estimated wires, so they are estimates until the layout is
+extracted.
 
 | target | specification | measured | source |
 |---|---|---|---|
