@@ -126,8 +126,8 @@ top-signoff-07,2026-12-26 00:12,b03c149,tsb_top,sign-off (whole -j 2; stopped),,
 part-grt-20,2026-12-26 01:17,b03c149,tsb_part,hold repair after the second global route (trial),-92.1,-408.2,-129.1,1596,,,,,scratch script on the database of part-grt-19; incremental global route opened before a hold repair; GRT-0232 (congestion too high) stopped it after about 280 iterations; worst hold stayed -104.0 ps FF (detoured leaf clock); TNS -27506 to -5427 ps before the stop; not taken
 top-cts-10,2026-12-26 01:21,4777117,tsb_top,cts (stopped),-113.4,-11986.2,-52.2,,,8009.1,57907,13.5,hold repair with the HB delay cells freed: HB4xp67 chosen; endpoints with little setup slack left (-52.2 ps SS / -39.5 ps FF hold); stopped at the start of its global route; a second hold pass with BUFx2 added
 top-cts-11,2026-12-26 01:39,ca964f2,tsb_top,cts,-113.4,-14584.5,9.7,,,8010.0,57919,13.5,6247 HB4xp67 and 12 BUFx2 for hold (14137 BUFx2 in top-cts-07); FF hold -5.0 ps; 7878 fewer cells and 392 um2 less; three cells on a passing bus input (six to nine)
-top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,80,,8010.0,57919,13.5,tree of top-cts-11; 80 overflows so no repair; worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads
-top-drt-07,2026-12-26 02:37,ca964f2,tsb_top,detailed route,-509.3,-143580.9,-57.7,80,3,8010.0,57919,13.5,global route of top-grt-11; twelve passes on 14 threads in 44.7 min (31921 / 8117 / 7508 / 424 / 55 / 16 / 16 / 3 and 3 after each of the last four); peak 40.3 GB; alone; the 3 markers are M4 spacing between stacked staging macros and the rdata[0] wire of the macro above
+top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,0,,8010.0,57919,13.5,tree of top-cts-11; the stage printed 80 overflows from the stale congestion report of top-grt-07 and skipped repair, while the router's final report shows none (top-cts-12); worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads
+top-drt-07,2026-12-26 02:37,ca964f2,tsb_top,detailed route,-509.3,-143580.9,-57.7,0,3,8010.0,57919,13.5,global route of top-grt-11; twelve passes on 14 threads in 44.7 min (31921 / 8117 / 7508 / 424 / 55 / 16 / 16 / 3 and 3 after each of the last four); peak 40.3 GB; alone; the 3 markers are M4 spacing between stacked staging macros and the rdata[0] wire of the macro above
 top-finish-07,2026-12-26 02:48,ca964f2,tsb_top,finish,-475.3,-228284.5,-95.9,,3,8010.0,57919,13.5,route of top-drt-07 filled and merged with the GDS of part-drt-08; 325 MB GDS; views SS TT FF one corner a session; flow extraction: SS hold -95.9 ps (descriptor macro into ag_barrier, whose gated clock arrives at 929.2 ps) and FF hold -152.3 ps on the flow constraints
 part-grt-21,2026-12-26 03:03,ca964f2,tsb_part,cts and global route with delay cells for hold (trial),-203.8,-5036.4,-22.4,1604,,3600.2,24547,44.1,scratch cts.tcl with the top's delay-cell hold repair; 2209 HB4xp67 and 20 BUFx2 (3606 BUFx2 before); setup at the tree -19.8 ps (+4.7); global route overflow 1604 (1675), setup -203.8 ps (-188.0), FF hold -22.4 ps (-43.8); not taken
 part-signoff-07,2026-12-26 02:56,b03c149,tsb_part,sign-off,-145.1,,-17.0,,2,3636.1,25924,44.6,whole run on 8 cores in make signoff (top-signoff-08) on the layout of part-drt-08; SIGNOFF OPEN 20 passed; every figure the same as part-signoff-06; runs/signoff.csv unchanged
@@ -136,3 +136,4 @@ flat-timing-06,2026-12-26 04:55,ca964f2,both,flat timing (routed),-582.3,-294308
 clock-slew-10,2026-12-26 04:58,ca964f2,both,clock slew (routed),,,,,,,,,own check in make signoff (top-signoff-08); 286 pins over 60 ps typical; worst 493.4 ps at u_part1/clkbuf_0_gclk/A; the partition-alone check of the same step did not start since make stopped at this one (Makefile fixed)
 clock-slew-11,2026-12-26 05:03,ca964f2,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-07 run by hand after make signoff; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A (the same as clock-slew-08)
 part-mutants-01,2026-12-26 05:00,ca964f2,tsb_part,bench and mutants,,,,,,,,,signoff --only bench and mutants after a workload sequence across rows 127 and 128; survivor 11 (bank_hit[27] of g_bank[1] stuck at 1 in the row mask) now caught; bench_cycles 5553 to 5585, other figures unchanged
+top-cts-12,2026-12-26 05:38,ca964f2,tsb_top,cts and global route with far clock gates re-hung (trial),-307.9,-70308.2,-112.0,0,,8097.7,58783,13.7,scratch cts_top.tcl: 14 of 84 clock gates more than 60 um from their driver moved to the nearest tap within 40 um by arrival; global route setup -307.9 ps SS (-509.3) and -101.3 ps FF (-280.6) before repair; hold -42.2 SS / -112.0 FF; found that the stage has read 80 overflows from the stale congestion report of top-grt-07 since then; repair after global routing still running at the record; not taken

@@ -9,8 +9,9 @@ top-cts-11: delay cells for hold at the top, and its global route
 folder with the flow of commit ca964f2, from the placement of
 ``top-place-11``. The hold repair after the tree uses the delay cells
 first and then BUFx2 for what they leave (``top-cts-10``). The global
-route (``top-grt-11``) is the flow's, without repair at the top's 80
-overflows.
+route (``top-grt-11``) is the flow's, which skipped its repair on the
+80 overflows that its check printed; those were read from a stale report
+(``top-cts-12``), and the router's own final report shows none.
 
 The cause came from ``top-signoff-06``: 872 of the top's 1,137 routing
 violations stand at the north edge, x 150 to 200 um, y 525 to 550 um. A
@@ -53,7 +54,7 @@ cell area (um2)                8,402.1         8,010.0
 cells on a passing bus input   6 to 9          3 (2 bits: 2)
 hold after the tree, SS / FF   +5.3 / 0.0 ps   +9.7 / -5.0 ps
 setup after the tree, SS       -112.7 ps       -113.4 ps
-global route: overflow         80              80
+global route: overflow (read)  80              80 (0 by the router)
 global route: setup SS         -438.2 ps       -509.3 ps
 global route: hold SS / FF     -55.8 / -109.0  -57.7 / -113.5
 global route: run time         about 20 min    10 min

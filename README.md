@@ -48,9 +48,13 @@ for what that leaves: 6,247 delay cells took the place of 14,137 BUFx2,
 which had filled the north band under the passing bus pins with five to
 eight buffers on every input (top-cts-11). The router then converges: 3
 violations after twelve passes, against 1,180 after four (top-drt-06).
-Its clock nets are routed on M6 and M7 (top-grt-06), and the global route
-leaves 80 overflows there, so no repair runs after it (a repair allowed
-with them did not end, top-grt-08).
+Its clock nets are routed on M6 and M7 (top-grt-06). The stage's check
+has read 80 overflows since top-grt-07 and so skipped the repair after
+global routing, but those 80 come from the congestion report of
+top-grt-07, which the router leaves in place when a later route ends
+without overflow: the router's own final report of top-grt-11 shows
+none (top-cts-12). The flow still reads that file; `route.tcl` must
+remove it before each global route.
 
 `make signoff` ran over the build folder, where every flow stage was up
 to date, and ran each of its steps to the end (top-signoff-08). The
@@ -116,7 +120,7 @@ extracted.
 | partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-07, open |
 | partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-07, open |
 | top clock tree | met at SS and FF | SS -113.4 ps, TNS -14,584.5 ps; hold +9.7 ps SS, -5.0 ps FF; 6,247 HB4xp67 and 12 BUFx2 for hold (14,137 BUFx2 in top-cts-07) | top-cts-11, open |
-| top global route | no overflow | 80, so no repair ran; SS setup -509.3 ps (the flow-only scan_en path), hold -57.7 ps SS and -113.5 ps FF on the flow's constraints (a repair with the overflow did not end, top-grt-08) | top-grt-11, open |
+| top global route | no overflow | none by the router's final report; the stage read 80 from the stale report of top-grt-07 and skipped its repair (top-cts-12); SS setup -509.3 ps (the flow-only scan_en path), hold -57.7 ps SS and -113.5 ps FF on the flow's constraints | top-grt-11, open |
 | top detailed route | clean | 3 router violations after twelve passes, the lower pins of the stacked staging macros (1,180 after four, top-drt-06) | top-drt-07, open |
 | top extracted timing | met at SS and FF | SS setup -421.1 ps, FF hold -152.3 ps (-369.4 and -131.3 ps in top-signoff-06), 2,261 slew misses, port skew 137.6 ps against 47.15 (96.5), clock-pin slew 146.7 ps against 60 at 4 pins | top-signoff-08, open |
 | top static IR drop | 1.5% | 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-08, open |
@@ -156,11 +160,13 @@ Open:
   16 ps of setup (part-grt-21), so the partition's flow is unchanged;
 - the wider partition floorplan of part-grt-15 (bank channels of
   12.96 um), tried before the west band was spread and not taken up;
-- the top's global route, which leaves 80 overflows with the clock on M6
-  and M7, so that the stage skips its repair (a repair allowed with them
-  did not end, top-grt-08), and the router's last 3 violations, at the
-  lower pins of the stacked staging macros, which need a gap in the stack
-  (top-drt-07);
+- the top's repair after global routing, which the stage skips on 80
+  overflows read from the stale congestion report of top-grt-07 while
+  the route itself has none (top-cts-12); `route.tcl` must remove the
+  report before each global route, which re-runs both levels' routing.
+  A repair on the top's route ran for 40 minutes in top-grt-08 without
+  ending. Also the router's last 3 violations, at the lower pins of the
+  stacked staging macros, which need a gap in the stack (top-drt-07);
 - the top's one LVS short, which joins VDD, VSS and the nets of
   `lsu_rsp_rdata[46]` of `u_part0` and `u_part1` at the partitions' east
   edge and was not traced further (top-signoff-08);
