@@ -45,7 +45,10 @@ TOP_DRT_END_ITER       := 11
 # endpoint as it was, and hold repair, past its buffer share after the
 # tree's 14,137 hold buffers, could only resize and had reached 890 of
 # 3,953 endpoints after 36 more minutes. It was stopped, and the top
-# repairs only without overflow until hold is balanced at the tree.
+# repairs only without overflow until hold is balanced at the tree. The 80
+# overflows that the stage has read since then come from the congestion
+# report of top-grt-07, which later routes without overflow leave in place
+# (top-cts-12), so the repair has been skipped on a stale count.
 TOP_GRT_REPAIR_LIMIT   := 0
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
