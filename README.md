@@ -48,8 +48,8 @@ for what that leaves: 6,247 delay cells took the place of 14,137 BUFx2,
 which had filled the north band under the passing bus pins with five to
 eight buffers on every input (top-cts-11). The router then converges: 3
 violations after twelve passes, against 1,180 after four (top-drt-06).
-Its clock nets are routed on M6 and M7 (top-grt-06). The stage's check
-has read 80 overflows since top-grt-07 and so skipped the repair after
+Its clock nets are routed on M6 and M7 (top-grt-06). From top-grt-08 on,
+the stage's check has read 80 overflows and so skipped the repair after
 global routing, but those 80 come from the congestion report of
 top-grt-07, which the router leaves in place when a later route ends
 without overflow: the router's own final report of top-grt-11 shows
