@@ -100,10 +100,7 @@ flat-timing-routed:
 
 # Both checks run even when the first fails.
 clock-slew-routed:
-	@rc=0; \
-	$(MAKE) --no-print-directory clock-slew $(SIGNOFF_FLAT) || rc=1; \
-	$(MAKE) --no-print-directory clock-slew-part $(SIGNOFF_FLAT) || rc=1; \
-	exit $$rc
+	$(MAKE) -k --no-print-directory clock-slew clock-slew-part $(SIGNOFF_FLAT)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
