@@ -38,17 +38,14 @@ TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
 TOP_DRT_END_ITER       := 11
 
-# The top's global route leaves 80 overflows on M6 and M7 (top-grt-07),
-# which skip its repair: routed, setup fell from -101.1 ps at the tree to
-# -503.8 ps and FF hold to -218.7 ps (top-signoff-04). Repair with them was
-# tried (top-grt-08): setup repair took 40 minutes and left the worst
-# endpoint as it was, and hold repair, past its buffer share after the
-# tree's 14,137 hold buffers, could only resize and had reached 890 of
-# 3,953 endpoints after 36 more minutes. It was stopped, and the top
-# repairs only without overflow until hold is balanced at the tree. The 80
-# overflows that the stage has read since then come from the congestion
-# report of top-grt-07, which later routes without overflow leave in place
-# (top-cts-12), so the repair has been skipped on a stale count.
+# The top repairs after global routing only without overflow. With the 80
+# overflows of top-grt-07 the repair was tried (top-grt-08): setup repair
+# took 40 minutes and left the worst endpoint as it was, and hold repair,
+# past its buffer share after the tree's 14,137 hold buffers, could only
+# resize. Later routes without overflow left the congestion report of
+# top-grt-07 in place, and the stage read its 80 overflows again and
+# skipped the repair up to top-grt-11 (top-cts-12). route.tcl now removes
+# the report before each route.
 TOP_GRT_REPAIR_LIMIT   := 0
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \

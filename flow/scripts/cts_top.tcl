@@ -112,23 +112,218 @@ foreach pin $partition_pins {
 }
 
 # Taps: every net of the ungated tree, with its driver and arrival
-set taps {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-  set net  [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      lappend taps [list $net $inst [get_property [get_pins $name] arrival_max_rise]]
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
+proc collect_taps {} {
+  global clock_net
+  set taps {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        lappend taps [list $net $inst [get_property [get_pins $name] arrival_max_rise]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       }
     }
   }
+  return $taps
+}
+set taps [collect_taps]
+
+# -----------------------------------------------------------------------------
+# Clock gates to taps that clock their registers at the mean
+# -----------------------------------------------------------------------------
+# The tree builder balances each gated branch with its gate where placement
+# put it, and then repair_clock_nets strings repeaters along the long wires.
+# In top-cts-11 the ag and pa gates hung on a leaf 190 um south of them
+# through three repeaters, and ag_clk reached its registers at 929 ps (slow)
+# once routed, against a mean of 727 ps (top-drt-07); 14 of the 84 gates
+# stood over 60 um from their driver. A scratch trial that moved those 14 to
+# near taps took setup at global route from -509.3 ps to -307.9 ps
+# (top-cts-12). So a gate moves when its registers' mean arrival lies more
+# than rehang_tolerance off the mean of all registers, or when its driver
+# stands more than rehang_reach away. It goes to the tap within
+# rehang_radius whose estimated arrival at the gate (the tap's arrival and
+# 0.2 ps/um of wire) is nearest to the gate's own arrival less that error.
+# The distance is taken to the tree buffer ahead of the gate's repeaters. An
+# early or late gate moves only if that gains rehang_gain, a far one only if
+# the tap misses by no more than the error or rehang_tolerance. Taps
+# driven by repeaters are left out, and a tap takes at most rehang_share
+# gates a round, since a first version piled twenty on one buffer and made
+# it late. The repeaters that a move leaves without loads are removed. Two
+# rounds.
+set rehang_tolerance 30
+set rehang_radius    60
+set rehang_gain      10
+set rehang_reach     60
+set rehang_share     4
+
+proc repeater {inst} {
+  return [regexp {^(wire|max_length)\d} [$inst getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_distance {a b} {
+  lassign [center [$a getBBox]] ax ay
+  lassign [center [$b getBBox]] bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+# Clock pins of the registers below a gate, through its buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc rehang_gates {round} {
+  global block taps rehang_tolerance rehang_radius rehang_gain rehang_reach rehang_share
+  lassign [::clock_arrival::measure gclk] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set moved 0
+  set upstream {}
+  set taken [dict create]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach sink [gated_sinks $gate] {
+      if {[dict exists $arrival $sink]} {
+        set sum [expr {$sum + [dict get $arrival $sink]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      puts "Error: no register arrival below [$gate getName]"
+      exit 1
+    }
+    set error [expr {$sum / $count - $mean}]
+    set clk [$gate findITerm CLK]
+    set source [driver_of [$clk getNet]]
+    while {[repeater $source]} {
+      set source [driver_of [[$source findITerm A] getNet]]
+    }
+    set far [expr {[pin_distance $gate $source] > $rehang_reach}]
+    if {abs($error) <= $rehang_tolerance && !$far} {
+      continue
+    }
+    set clk_pin [get_pins -quiet [$gate getName]/CLK]
+    if {[llength $clk_pin] != 1} {
+      puts "Error: no timing pin for [$gate getName]/CLK"
+      exit 1
+    }
+    set aim [expr {[get_property $clk_pin arrival_max_rise] - $error}]
+    set best ""
+    foreach tap $taps {
+      lassign $tap net driver tap_arrival
+      if {[repeater $driver]} {
+        continue
+      }
+      set distance [pin_distance $gate $driver]
+      if {$distance > $rehang_radius || ([dict exists $taken $net] && [dict get $taken $net] >= $rehang_share)} {
+        continue
+      }
+      set miss [expr {abs($tap_arrival + 0.2 * $distance - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $driver $distance]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > ($far ? max($rehang_tolerance, abs($error)) : abs($error) - $rehang_gain)} {
+      puts [format "cts: round %d, %s stays, registers %+.1f ps off the mean" $round [$gate getName] $error]
+      continue
+    }
+    lassign $best miss net driver distance
+    if {$net eq [$clk getNet]} {
+      continue
+    }
+    puts [format "cts: round %d, %s to %s (%.0f um), registers %+.1f ps off the mean, %.1f ps estimated left" \
+      $round [$gate getName] [$driver getName] $distance $error $miss]
+    # Repeaters ahead of the gate, nearest first
+    set source [$clk getNet]
+    while {1} {
+      set driver [driver_of $source]
+      if {$driver eq "" || ![repeater $driver] || [lsearch -exact $upstream $driver] >= 0} {
+        break
+      }
+      lappend upstream $driver
+      set source [[$driver findITerm A] getNet]
+    }
+    $clk disconnect
+    $clk connect $net
+    dict incr taken $net
+    incr moved
+  }
+  # The repeaters that led to a moved gate, where they now drive nothing
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set left {}
+    foreach inst $upstream {
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} {
+        lappend left $inst
+      } else {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+      }
+    }
+    set upstream $left
+  }
+  return $moved
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set moved [rehang_gates $round]
+  puts "cts: round $round moved $moved clock gates"
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+  set taps [collect_taps]
 }
 
 # A tap is chosen by an estimate of the delay from it to the pin: 35 ps for

@@ -41,8 +41,24 @@ if {$step eq "global"} {
     }
   }
 
-  # Overflow summed over the congestion report's markers; no report, none
-  proc congestion_overflow {congestion} {
+  # Global route with the level's iterations, and its overflow, summed over
+  # the congestion report's markers. The router writes that report only when
+  # overflow remains, and leaves an old one in place when it ends without
+  # any, so the report is removed before each route: the top's stage read 80
+  # overflows from the report of top-grt-07 in every later route, which had
+  # none, and skipped its repair (top-cts-12). The count is checked against
+  # the total of the router's final congestion table, which must be printed
+  # and must be zero exactly when no report is written. Overflow above the
+  # level's limit stops the stage.
+  proc route_and_count {congestion iterations limit what} {
+    file delete -force $congestion
+    tee -variable messages [list global_route -congestion_iterations $iterations -allow_congestion \
+      -congestion_report_file $congestion -verbose]
+    set table [string range $messages [string last "Final congestion report" $messages] end]
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $table -> total]} {
+      puts "Error: no total overflow in the router's final congestion report"
+      exit 1
+    }
     set overflow 0
     if {[file exists $congestion]} {
       set report [open $congestion]
@@ -53,19 +69,22 @@ if {$step eq "global"} {
       }
       close $report
     }
+    if {($overflow == 0) != ($total == 0)} {
+      puts "Error: the congestion report sums to $overflow overflows, the router's table to $total"
+      exit 1
+    }
+    puts "route: $what overflow $overflow (router total $total, limit $limit)"
+    if {$overflow > $limit} {
+      puts "Error: $what overflows, see $congestion"
+      exit 1
+    }
     return $overflow
   }
 
   set congestion $::env(RUN_DIR)/5_1_global_route.congestion.rpt
   pin_access
   set grt_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
-  global_route -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion -verbose
-  set overflow [congestion_overflow $congestion]
-  puts "route: global route overflow $overflow (limit $grt_overflow_limit)"
-  if {$overflow > $grt_overflow_limit} {
-    puts "Error: global routing overflows, see $congestion"
-    exit 1
-  }
+  set overflow [route_and_count $congestion $grt_iterations $grt_overflow_limit "global route"]
 
   # ---------------------------------------------------------------------------
   # Repair on global-route parasitics
@@ -87,20 +106,23 @@ if {$step eq "global"} {
   set repaired [expr {$overflow <= $repair_limit}]
   if {$repaired} {
     puts "route: repair with $overflow overflows (limit $repair_limit)"
+    # Setup is repaired in the func mode, with scan_en held low as sign-off
+    # holds it there. Left free, scan_en reaches every clock gate's test
+    # enable within one 943 ps cycle, a path that neither sign-off mode
+    # times (shift holds scan_en high, at a 5000 ps clock), and the setup
+    # repair stayed on it for 37 minutes at -178.1 ps (top-cts-12). Slew,
+    # capacitance and hold are repaired with scan_en free, so that its
+    # buffer tree and the shift paths are repaired too.
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns 100 -verbose
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
     detailed_placement
     check_placement -verbose
     global_connect
 
-    global_route -congestion_iterations $grt_iterations -allow_congestion -congestion_report_file $congestion -verbose
-    set overflow [congestion_overflow $congestion]
-    puts "route: global route after repair, overflow $overflow"
-    if {$overflow > $grt_overflow_limit} {
-      puts "Error: global routing after repair overflows, see $congestion"
-      exit 1
-    }
+    set overflow [route_and_count $congestion $grt_iterations $grt_overflow_limit "global route after repair"]
     estimate_parasitics -global_routing
   } else {
     puts "route: repair skipped, $overflow overflows above the repair limit $repair_limit"
