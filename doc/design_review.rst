@@ -152,8 +152,8 @@ does not exist yet.
      - The broadcast registers and the eight crossbar columns fill a
        full-height west band cut into 32 bit slices, and only the crossbar
        results and load-store paths cross to the macros. The lane select
-       is kept as a module. The partition is 124.2 x 116.4 um, sized for
-       routing at 37%.
+       is kept as a module. The partition is 124.2 x 128.5 um, sized for
+       routing at 31%, with a 40 um middle band.
      - partition global route, then detailed route without violations
      - see the README's status table (part-grt-09 to part-grt-14)
    * - R13

@@ -459,7 +459,7 @@ others. The step stays out of the flow until it converges.
 9.1 Top
 -------
 
-The top is 230.3 um wide and 543.8 um tall (run top-place-05). The four
+The top is 230.3 um wide and 592.4 um tall. The four
 partitions stand in one column on the east side, ``u_part0`` at the north,
 with their east edges 5.4 um from the core's east edge, so that each
 partition's load-store pins face their top ports across a band that holds
@@ -473,19 +473,20 @@ Region                  Size (um)        Contents
 ======================  ===============  =================================================
 north band              124.2 x 20.1     passing bus first stage, ``pass_rst_n``
                                          synchronizer, above ``u_part0``
-partition column        124.2 x 501.5    four partitions of 124.2 x 116.4 um and three
+partition column        124.2 x 550.1    four partitions of 124.2 x 128.5 um and three
                                          12 um channels with passing bus repeaters
 south band              124.2 x 20.1     passing bus second stage, below ``u_part3``
-west channel            12 x 501.5       broadcast repeaters along the partitions' west
+west channel            12 x 550.1       broadcast repeaters along the partitions' west
                                          edges
-west column             86.5 x 541.6     top logic and its five macros
-east band               5.4 x 501.5      load-store port buffers
+west column             86.5 x 590.2     top logic and its five macros
+east band               5.4 x 550.1      load-store port buffers
 ======================  ===============  =================================================
 
 The core is 86.5 + 12 + 124.2 + 5.4 = 228.1 um wide and
-20.1 + 4 x 116.4 + 3 x 12 + 20.1 = 541.6 um tall, with a 1.08 um margin. The
+20.1 + 4 x 128.5 + 3 x 12 + 20.1 = 590.2 um tall, with a 1.08 um margin. The
 plan's 510 um grew with the partition, whose outline was set for routing
-(section 9.2).
+(section 9.2). The figures of the top's runs up to top-cts-13 belong to the
+earlier partition of 124.2 x 116.4 um and a top of 230.3 x 543.8 um.
 
 Inside the west column the return intake and the descriptor macro sit at the
 north end under the return pins, so that ``ret_tag`` reaches the macro's
@@ -535,21 +536,23 @@ M4 to M7 (run top-place-05).
 9.2 Partition
 -------------
 
-The partition's outline is 124.2 x 116.4 um, with a 1.08 um margin to the
-core on each side (run part-place-04). The plan started from the measured
+The partition's outline is 124.2 x 128.5 um, with a 1.08 um margin to the
+core on each side (run part-place-05). The plan started from the measured
 cell area at 46% utilization, counted as standard-cell area over core area
 less macro area, which with the final netlist gives a core of 121.7 x
 101.5 um (die 123.8 x 103.7 um). Global routing on M1 to M5 did not converge
 on that outline, nor on any tried down to 39%, because the band between the
 macro blocks is the only horizontal path past the macros and was too low for
-the wires that cross it (run part-grt-13). The core is therefore set to
-122.0 x 114.2 um, which gives 37.0% at the floorplan. The regions of the core
-are listed below.
+the wires that cross it (run part-grt-13). With a 27.8 um band, on a core
+of 122.0 x 114.2 um (37.0% at the floorplan), it still left 1,675 overflows
+on M2 and M4 (run part-grt-16). With a 40 um band it leaves none (run
+part-grt-23), so the core is set to 122.0 x 126.4 um, which gives 31.3% at
+the floorplan. The regions of the core are listed below.
 
 ======================  =============  =================================================
 Region                  Size (um)      Contents
 ======================  =============  =================================================
-west band               36.0 x 114.2   broadcast registers P0, P1 and M, column hits,
+west band               36.0 x 126.4   broadcast registers P0, P1 and M, column hits,
                                        lane selects, eight crossbar columns, clock,
                                        reset and scan pins
 north macro block       82.0 x 43.2    bank 0 (west) and bank 1 (east), each a 2x2
@@ -557,9 +560,9 @@ north macro block       82.0 x 43.2    bank 0 (west) and bank 1 (east), each a 2
 south macro block       82.0 x 43.2    bank 2 (west) and bank 3 (east)
 group channels          7.56 x 43.2    one a bank, between its two macro columns:
                                        read select, write data fan-out
-middle band             82.0 x 27.8    bank command and request registers, arbitration,
+middle band             82.0 x 40.0    bank command and request registers, arbitration,
                                        read-modify-write merge, load-store ports
-east band               3.0 x 114.2    macro halo and load-store pins
+east band               3.0 x 126.4    macro halo and load-store pins
 ======================  =============  =================================================
 
 A 2x2 group is 16.72 + 7.56 + 16.72 = 41.0 um wide and 2 x 21.6 = 43.2 um

@@ -22,18 +22,16 @@ STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2st
 # has up to twenty passes and stops earlier once clean.
 PART_DRT_END_ITER := 19
 
-# Global routing leaves 1,675 overflows (part-grt-16). Without repair after
-# it, setup fell from +4.7 ps at the tree to -145.0 ps routed, and FF hold
-# to -15.5 ps (part-signoff-04). Repair with those overflows was tried
-# (part-grt-17): the incremental reroute after its first step had not ended
-# after 55 minutes and was stopped. route.tcl now routes the whole design
-# again after repair instead, with the same bounded iterations. Tried here
-# (part-grt-18), the repair took setup from -188.0 to -8.8 ps and inserted
-# hold buffers, but the second route left 3,122 overflows against 1,675,
-# setup at -177.5 ps, and hold at -39.3 ps SS and -77.4 ps FF against -8.6
-# and -43.8 ps before the repair. The partition therefore still repairs
-# only without overflow.
-PART_GRT_REPAIR_LIMIT := 0
+# The partition does not repair after global routing. With the 1,675
+# overflows of the 28 um band the incremental reroute after repair did not
+# end (part-grt-17), and a whole second route overflowed 3,122 times and
+# left FF hold at -77.4 ps against -43.8 ps (part-grt-18). With the 40 um
+# band the first route has no overflow, but the whole second route after
+# repair left hold at -142.0 ps SS and -139.6 ps FF against -42.9 and
+# -76.3 ps before it, and an incremental one stopped on GRT-0232 once the
+# hold buffers were in (part-grt-23). Detailed routing starts from the
+# first route, and timing is left to a repair of the routed layout.
+PART_GRT_REPAIR_LIMIT := -1
 
 # Global routing stops the flow on overflow above this limit. After thirty
 # iterations it leaves a few thousand overflows at the macro blocks' edges

@@ -137,3 +137,6 @@ clock-slew-10,2026-12-26 04:58,ca964f2,both,clock slew (routed),,,,,,,,,own chec
 clock-slew-11,2026-12-26 05:03,ca964f2,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-07 run by hand after make signoff; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A (the same as clock-slew-08)
 part-mutants-01,2026-12-26 05:00,ca964f2,tsb_part,bench and mutants,,,,,,,,,signoff --only bench and mutants after a workload sequence across rows 127 and 128; survivor 11 (bank_hit[27] of g_bank[1] stuck at 1 in the row mask) now caught; bench_cycles 5553 to 5585, other figures unchanged
 top-cts-12,2026-12-26 05:38,ca964f2,tsb_top,cts and global route with far clock gates re-hung (trial),-307.9,-70308.2,-112.0,0,,8097.7,58783,13.7,scratch cts_top.tcl: 14 of 84 clock gates more than 60 um from their driver moved to the nearest tap within 40 um by arrival; global route setup -307.9 ps SS (-509.3) and -101.3 ps FF (-280.6) before repair; hold -42.2 SS / -112.0 FF; found that the stage has read 80 overflows from the stale congestion report of top-grt-07 since then; repair after global routing still running at the record; not taken
+part-drt-09,2026-12-26 08:27,a87c7c4,tsb_part,global and detailed route,-188.0,-2078.9,-43.8,1675,211,3636.1,25924,44.6,route.tcl with one route-and-count procedure (router total 1712 beside the report's 1675); repair skipped; 12 threads in 1 h 34 min beside the top; final DEF byte for byte that of part-drt-08
+top-cts-13,2026-12-26 07:03,a87c7c4,tsb_top,cts,-93.9,-7474.8,12.3,,,7981.1,57642,13.5,31 clock gates re-hung to near taps (errors over 30 ps or drivers over 60 um away); FF hold +0.6 ps; func mode at the tree -66.9 ps setup and -14.8 ps FF hold with 5 of 8716 registers over 47.15 ps from the mean (scratch); three earlier versions stopped (NULL net; gates piled on one tap)
+part-grt-23,2026-12-26 08:45,a87c7c4,tsb_part,global route (outline trials),-117.0,-2518.8,-76.3,0,,,,31.3,scratch builds: middle band 40 um (v17) no overflow; 45.4 um (v18) 434; row channels (v19) 108 and -315.2 ps; v17 whole reroute after repair hold -139.6 ps FF; v17i incremental reroute GRT-0232; v17 outline taken without repair

@@ -19,7 +19,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # -----------------------------------------------------------------------------
 TARGETS = {
     "tsb_part": {
-        "utilization_pct": 37.0,
+        "utilization_pct": 31.3,
         "utilization_tolerance_pct": 1.0,
         "max_aspect": 1.2,
         "max_routing_layer": "M5",

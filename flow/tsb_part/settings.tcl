@@ -8,10 +8,11 @@
 # -----------------------------------------------------------------------------
 # The core is sized for routing, not by utilization. At the planned 46% the
 # core was 121.7 x 101.5 um, and global routing did not converge on M2 to M5
-# at any outline tried down to 39%. This core, close to the plan's outline,
-# leaves a 28 um band between the macro blocks and a 36 um west band, which
-# gives 37% at the floorplan (part-grt-13).
-set floorplan_core_size {122.04 114.21}
+# at any outline tried down to 39% (part-grt-13). The band between the macro
+# blocks is the only horizontal path past the macros, whose M2 and M4 are
+# blocked. At 28 um it left 1,675 overflows on M2 and M4 (part-grt-16), at
+# 40 um none (part-grt-23). The west band stays 36 um wide.
+set floorplan_core_size {122.04 126.36}
 set floorplan_margin      1.08
 set floorplan_site        asap7sc7p5t
 

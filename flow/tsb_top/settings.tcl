@@ -7,8 +7,9 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 # The outline follows the partition column: four copies and three channels
-# high, plus the passing bus bands, and the logic column beside them.
-set floorplan_core_size {228.096 541.620}
+# high, plus the passing bus bands of about 20 um, and the logic column
+# beside them. It grew by 48.6 um with the partition's 40 um middle band.
+set floorplan_core_size {228.096 590.220}
 set floorplan_margin    1.08
 set floorplan_site      asap7sc7p5t
 
