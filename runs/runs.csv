@@ -140,3 +140,11 @@ top-cts-12,2026-12-26 05:38,ca964f2,tsb_top,cts and global route with far clock 
 part-drt-09,2026-12-26 08:27,a87c7c4,tsb_part,global and detailed route,-188.0,-2078.9,-43.8,1675,211,3636.1,25924,44.6,route.tcl with one route-and-count procedure (router total 1712 beside the report's 1675); repair skipped; 12 threads in 1 h 34 min beside the top; final DEF byte for byte that of part-drt-08
 top-cts-13,2026-12-26 07:03,a87c7c4,tsb_top,cts,-93.9,-7474.8,12.3,,,7981.1,57642,13.5,31 clock gates re-hung to near taps (errors over 30 ps or drivers over 60 um away); FF hold +0.6 ps; func mode at the tree -66.9 ps setup and -14.8 ps FF hold with 5 of 8716 registers over 47.15 ps from the mean (scratch); three earlier versions stopped (NULL net; gates piled on one tap)
 part-grt-23,2026-12-26 08:45,a87c7c4,tsb_part,global route (outline trials),-117.0,-2518.8,-76.3,0,,,,31.3,scratch builds: middle band 40 um (v17) no overflow; 45.4 um (v18) 434; row channels (v19) 108 and -315.2 ps; v17 whole reroute after repair hold -139.6 ps FF; v17i incremental reroute GRT-0232; v17 outline taken without repair
+top-grt-13,2026-12-26 08:57,a87c7c4,tsb_top,global route (stopped in repair),-365.7,-56032.8,-73.9,0,,,,,tree of top-cts-13; no overflow; before repair on the flow's constraints; func setup repair 65 min on 3 threads: 623 to 425 endpoints, worst -103.7 ps (u_err_queue.overflow); hold repair on 4057 endpoints stopped after 42 min at 1240 (-50.5 ps) when the partition outline changed; no database
+top-place-12,2026-12-26 09:13,075b30b,tsb_top,place,-318.2,-38730.8,7.2,,,,,11.1,core 228.1 x 590.2 um for the partition of 124.2 x 128.5 um; func setup -65.9 ps; floorplan check PASS (10 rules)
+top-cts-14,2026-12-26 09:49,075b30b,tsb_top,cts and global route (hold margin 25 ps trial),-551.8,-582916.6,-125.9,20,,8909.9,67075,13.9,uncommitted hold margin 25 ps at the tree: setup -148.3 ps and hold +32.5 / +5.5 ps at the tree; global route overflow 20 (router total 336) on M6 and M7 so repair skipped; against the committed 5 ps (scratch cts15) 7246 more cells and 79 ps less setup for 39 ps more FF hold; not taken
+cts15,2026-12-26 10:24,075b30b,tsb_top,cts and global route (scratch),-472.6,-280084.9,-165.0,11,,8235.1,59829,12.8,committed tree stage on top-place-12 in a scratch folder (3 threads); setup -145.1 ps and hold +2.1 / -7.4 ps at the tree; global route overflow 11 (router total 357; M6 192 and M7 156)
+part-place-05,2026-12-26 08:56,075b30b,tsb_part,place,121.6,0.0,13.8,,,3204.5,21347,33.2,core 122.04 x 126.36 um (40 um middle band); 31.3% at the floorplan; floorplan check PASS (13 rules)
+part-cts-06,2026-12-26 08:57,075b30b,tsb_part,cts,12.1,0.0,6.4,,,3616.3,25657,37.5,3286 hold buffers; FF hold -1.4 ps; FF setup +192.0 ps
+part-grt-24,2026-12-26 09:01,075b30b,tsb_part,global route,-117.0,-2518.8,-76.3,0,,3616.3,25657,37.5,no overflow (router total 0); repair skipped at the limit of -1; SS hold -42.9 ps; 3.5 min on 8 threads
+part-drt-10,2026-12-26 10:40,075b30b,tsb_part,detailed route,-127.5,-4967.9,-64.3,0,200,3616.3,25657,37.5,twenty passes on 12 threads in 1 h 39 min beside the top; 200 violations (21 shorts); 185 of them at x 10-40 um in the west band; 2 at x 100-120 um (127 before); figures at 6_final (SS hold -47.2 ps)

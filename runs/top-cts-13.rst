@@ -83,9 +83,15 @@ arrivals that the tree was built for: setup at global route is 144 ps
 better and FF hold 40 ps. The setup repair in the func mode took 65
 minutes on 3 threads, brought the violating endpoints from 623 to 425
 and left the worst (-103.7 ps, into ``u_err_queue.overflow``). The hold
-repair started on 4,057 endpoints at about 35 an minute, the worst of
+repair started on 4,057 endpoints at about 30 a minute, the worst of
 them the load-store outputs into ``u_part1`` (-62.4 ps FF), whose hold
-comes from the partition's views of its clock tree stage.
+comes from the partition's views of its clock tree stage. It was stopped
+after 42 minutes, at 1,240 iterations, hold WNS -50.5 ps and TNS -25.6
+ns (-75.9 ps and -58.1 ns at its start), since the partition's outline
+changed (``part-grt-23``) and the top is placed again; the run left no
+database. The tree's hold repair mends some 500 endpoints a minute; a
+larger margin there, to take what global routing costs (12.6 ps an
+endpoint on average here), was tried in ``top-cts-14`` and not taken.
 
 A scratch variant that also moved late leaf buffers of the register tree
 took ``clkbuf_leaf_138_gclk_regs`` from +97.0 ps to -81.7 ps, an
