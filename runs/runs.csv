@@ -148,3 +148,5 @@ part-place-05,2026-12-26 08:56,075b30b,tsb_part,place,121.6,0.0,13.8,,,3204.5,21
 part-cts-06,2026-12-26 08:57,075b30b,tsb_part,cts,12.1,0.0,6.4,,,3616.3,25657,37.5,3286 hold buffers; FF hold -1.4 ps; FF setup +192.0 ps
 part-grt-24,2026-12-26 09:01,075b30b,tsb_part,global route,-117.0,-2518.8,-76.3,0,,3616.3,25657,37.5,no overflow (router total 0); repair skipped at the limit of -1; SS hold -42.9 ps; 3.5 min on 8 threads
 part-drt-10,2026-12-26 10:40,075b30b,tsb_part,detailed route,-127.5,-4967.9,-64.3,0,200,3616.3,25657,37.5,twenty passes on 12 threads in 1 h 39 min beside the top; 200 violations (21 shorts); 185 of them at x 10-40 um in the west band; 2 at x 100-120 um (127 before); figures at 6_final (SS hold -47.2 ps)
+part-signoff-08,2026-12-26 10:54,075b30b,tsb_part,sign-off,-127.5,,-64.3,,19,3616.3,25657,37.5,whole run on 12 cores in 8 min 48 s on the layout of part-drt-10; SIGNOFF OPEN 20 passed; routing 200 violations and 19 shorts; 18 LVS shorts; 19 DRC markers in 36 windows; setup -127.5 ps SS and -8.3 TT; hold -38.5 SS and -64.3 FF; port skew 55.3 ps; clock-pin slew 64.5 ps at 1 pin; slew at 106 pins; IR 0.557/0.554%; 74.37 mW
+clock-slew-12,2026-12-26 11:14,075b30b,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-08; 42 pins over 60 ps typical; worst 269.5 ps at clkbuf_leaf_33_gclk_regs/A; scan-sim-part PASS on the same build

@@ -52,9 +52,11 @@ global route: hold SS / FF     -17.3 / -73.9    -97.2 / -165.0   -88.9 / -125.9
 ============
 
 The taller outline costs the top at every step: 51 ps of setup at the
-tree, and a global route that now overflows on M6 and M7 (192 and 156 in
-``cts15``), the layers of the clock nets and of the passing bus, which
-crosses the whole partition column. With overflow the stage skips its
+tree, and a global route that now overflows. The router's table puts it
+on M6 and M7 (192 and 156 in ``cts15``), and its congestion report, whose
+sum the stage reads (11), in three global-route cells at x 38 um, y 389
+um, north-east of the staging stack, on broadcast wires (``bc_data`` and
+``bc_lane_row``) and their buffers. With overflow the stage skips its
 repair. The larger hold margin mended 39 ps of FF hold at global route
 but took 7,246 cells and 79 ps of setup, so it was not taken, and the
 committed margin stays 5 ps. The top's routing on the new partition is
@@ -63,6 +65,6 @@ open; it needs a global route without overflow on M6 and M7 first.
 4. Not checked
 ==============
 
-The M6 and M7 overflow was not located, and neither top was routed in
-detail. The build folder holds the tree and global route of this run,
+Why the broadcast wires crowd that corner was not traced, and neither
+top was routed in detail. The build folder holds the tree and global route of this run,
 with the 25 ps margin, which the committed flow will rebuild.
