@@ -12,11 +12,11 @@ levels, the partition `tsb_part` (four banks, their crossbar columns and
 load-store ports, placed four times) and the top `tsb_top`, with 69 SRAMs in
 all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
-![tsb_part routed in twenty passes and filled (part-drt-08, the same layout as part-drt-07)](runs/img/tsb_part_route.png)
+![tsb_part routed in twenty passes and filled (part-drt-10)](runs/img/tsb_part_route.png)
 
-![tsb_top routed in twelve passes and filled, with the partition of part-drt-08 (top-drt-07, top-finish-07)](runs/img/tsb_top_route.png)
+![tsb_top of the earlier outline, routed in twelve passes and filled, with the partition of part-drt-08 (top-drt-07, top-finish-07)](runs/img/tsb_top_route.png)
 
-![tsb_top placed (top-place-11)](runs/img/tsb_top_place.png)
+![tsb_top placed on the partition of 124.2 x 128.5 um (top-place-12)](runs/img/tsb_top_place.png)
 
 ## Status
 
@@ -24,77 +24,70 @@ The design is not signed off. Both levels are synthesized at full size and
 placed at 943 ps, the testbench and its mutants pass at both levels, and line
 and branch coverage is measured in CI.
 
-The partition runs through the flow to GDS, hand-off views and a whole
-`signoff run` in both modes, which ends SIGNOFF OPEN: 20 checks pass and
-every miss stands in `signoff/pending` (part-drt-08, part-signoff-07, the
-same figures as part-drt-07 and part-signoff-05). Placed at a density of
-0.60, which spreads the west band's crossbar over the whole band, its
-global route has 1,675 overflows, and its router, allowed twenty passes,
-leaves 211 violations, 127 of them where the global route takes wires
-across the east macro column. Sign-off counts 298 routing violations, 2
-DRC markers and 8 LVS shorts, SS setup -145.1 ps and FF hold -17.0 ps. No
-repair runs after its global route: an incremental reroute after repair
-did not end (part-grt-17), a whole second route after repair left FF
-hold worse than no repair at all (-43.8 ps at global route): -77.4 ps with
-hold buffers (part-grt-18) and -129.1 ps without them (part-grt-19), and
-an incremental route cannot carry a hold repair on the overflowing route
-either (part-grt-20).
+The partition now has a 40 um band between its macro blocks, the only
+horizontal path past the macros, whose M2 and M4 are blocked. Its core is
+122.0 x 126.4 um (31.3% at the floorplan) and its outline 124.2 x 128.5 um.
+With the 27.8 um band its global route left 1,675 overflows on M2 and M4 and
+its router 211 violations; with the new band the global route has none
+(part-grt-23, part-grt-24). The router leaves 200 violations after twenty
+passes (part-drt-10), 185 of them in the west band at x 10 to 40 um, where
+the crossbar's cells stand densest. The partition repairs nothing after
+global routing: a whole second route after repair left FF hold at -139.6 ps
+against -76.3 ps before it, and an incremental route stopped on GRT-0232
+once the hold buffers were in (part-grt-23). Its whole `signoff run` ends
+SIGNOFF OPEN with 20 checks passed (part-signoff-08): 200 routing violations
+with 19 shorts, 18 LVS shorts and 19 DRC markers, nearly all in the west
+band; setup -127.5 ps SS (-145.1 ps with the low band) and hold -64.3 ps FF
+(-17.0 ps), which no repair touches; port skew 55.3 ps against 47.15;
+clock-pin slew 64.5 ps at one pin; slew at 106 pins; and a static drop of
+0.557% against 0.5%.
 
-The top of the current flow is placed, clocked, routed in twelve router
-passes and filled into a GDS with the routed partition, and its views are
-written (top-place-11, top-cts-11, top-grt-11, top-drt-07, top-finish-07).
-Its hold repair after the tree uses the HB4xp67 delay cell first and BUFx2
-for what that leaves: 6,247 delay cells took the place of 14,137 BUFx2,
-which had filled the north band under the passing bus pins with five to
-eight buffers on every input (top-cts-11). The router then converges: 3
-violations after twelve passes, against 1,180 after four (top-drt-06).
-Its clock nets are routed on M6 and M7 (top-grt-06). From top-grt-08 on,
-the stage's check has read 80 overflows and so skipped the repair after
-global routing, but those 80 come from the congestion report of
-top-grt-07, which the router leaves in place when a later route ends
-without overflow: the router's own final report of top-grt-11 shows
-none (top-cts-12). The flow still reads that file; `route.tcl` must
-remove it before each global route.
+The top's flow now repairs after global routing when the route has no
+overflow. Up to top-grt-11 its stage read 80 overflows from a stale
+congestion report and skipped that repair; `route.tcl` now removes the
+report before each route and checks its count against the router's own
+total. The top's tree moves clock gates whose registers lie off the mean,
+or whose driver stands far away, to near taps (top-cts-13). On the
+earlier outline that took setup at global route from -509.3 ps to -365.7
+ps and FF hold from -113.5 ps to -73.9 ps. The repair after that route
+took 65 minutes for setup (worst -103.7 ps in the func mode) and mended
+hold at about 30 endpoints a minute, of 4,057; it was stopped when the
+partition's outline changed.
 
-`make signoff` ran over the build folder, where every flow stage was up
-to date, and ran each of its steps to the end (top-signoff-08). The
-top's whole `signoff run` ended for the first time, in 109 minutes on
-four cores. Every logic and function check passes, as do macros, grid,
-placement, power, corners, parasitics, sdc, constrained, exceptions,
-crossings and mutants, and the drc deck finds no marker in the windows
-that it ran on. The run says SIGNOFF FAIL on one item, the pending row of
-the top's drc that this layout no longer breaks; the row is removed and
-the run was not repeated within the session. Open are 3 routing
-violations (the lower pins of the stacked staging macros), 1 LVS short
-at the partitions' `lsu_rsp_rdata[46]` pins, setup -421.1 ps and hold
--152.3 ps, port skew 137.6 ps against 47.15, clock-pin slew 146.7 ps
-against 60 at 4 pins, slew at 2,261 pins, a static drop of 7.29% / 7.45%
-against 1.5% (set by the one node at which each partition's current
-enters), and levels, which reads the partition's OPEN run. Setup, hold
-and port skew are set by late gated clock branches: the `ag` and `pa`
-clock gates take their clock from a leaf buffer 190 um south of them.
+With the taller partition the top grows to 230.3 x 592.4 um. It is
+placed (top-place-12, func setup -65.9 ps), and its tree and global route
+ran (cts15, top-cts-14): setup -145.1 ps at the tree, and a global route
+with 11 overflows in three cells north-east of the staging stack, on
+broadcast wires, so the stage skips its repair (setup -472.6 ps SS, FF hold
+-165.0 ps on the flow's constraints). The top on the new partition has no
+detailed route, GDS or sign-off run yet.
+
+The last top GDS and the last whole top `signoff run` are those of the
+earlier outline (top-finish-07, top-signoff-08, flow of commit ca964f2):
+setup -421.1 ps, hold -152.3 ps, 3 routing violations at the stacked
+staging macros, port skew 137.6 ps against 47.15, static drop 7.29% and
+one LVS short. That short lies inside the partition: its router left
+the M4 wire of `lsu_rsp_rdata[46]` over a VSS via pad in the macro
+column (part-drt-08), and the top traces the partition only to its pins.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
 report or a failing test in its commit message.
 
-The figures below come from the runs that each row names; the commit
-column of `runs/runs.csv` gives the flow each run used. The partition's
-current figures come from the flow files of commit b03c149 (part-drt-08,
-part-signoff-07, clock-slew-11), whose partition files are unchanged
-since, and the top's from the flow files of commit ca964f2 (top-cts-11,
-top-drt-07, top-signoff-08, flat-timing-06, clock-slew-10), run by
-`make signoff` with the Makefile of commit 8ec7ee9. The commits after
-them change records, documents, the README, the Makefile's clock-slew
-step (both of its checks now run when the first fails) and the testbench,
-whose workload now ends with a sequence that catches the partition's one
-surviving mutant (part-mutants-01; only `bench_cycles` changes, from 5,553
-to 5,585, and the whole runs above used the bench before it). Those
-marked CI were made by `.ci/run` on a clean clone of commit db13481 with
-an empty HOME (16 passed, 0 failed). Timing is at SS 0.63 V 100 C with
-5% OCV (10% on the typical-only SRAM views). Placed figures have an ideal
-clock and estimated wires, so they are estimates until the layout is
-extracted.
+The figures below come from the runs that each row names; the commit column
+of `runs/runs.csv` gives the flow each run used. The partition's figures
+come from the flow files of commit 075b30b (part-place-05, part-cts-06,
+part-grt-24, part-drt-10, part-signoff-08), which the commits after it leave
+unchanged. The top's figures marked "earlier outline" come from the flow
+files of commit ca964f2 with the partition of 124.2 x 116.4 um (top-cts-11,
+top-drt-07, top-signoff-08, flat-timing-06, clock-slew-10), those of
+top-cts-13 and top-grt-13 from commit a87c7c4 on the same outline, and those
+of the new outline from commit 075b30b (top-place-12, cts15). Those marked
+CI were made by `.ci/run` on a clean clone of commit b476fb1 with an empty
+HOME (16 passed, 0 failed; the commits after it change records, documents
+and `signoff/pending` only). Timing is at SS 0.63 V 100 C with 5% OCV (10%
+on the typical-only SRAM views). Placed figures have an ideal clock and
+estimated wires, so they are estimates until the layout is extracted.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -104,39 +97,37 @@ extracted.
 | bench runs | all pass | 12 of 12 | CI |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
 | line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
-| partition WNS at placement | within -47 ps | +103.8 ps, TNS 0 | place-part, CI |
-| top WNS at placement | within -47 ps | -251.6 ps, TNS -20,245.3 ps (func mode -50.1 ps) | top-place-11, open |
-| partition utilization at floorplan | 46% to start | 37.0% (outline sized for routing) | place-part, CI; part-grt-13 |
-| partition outline | near-square, up to 1:1.2 | 124.2 x 116.4 um (1.067) | place-part, CI |
-| top outline | about 230 x 510 um | 230.3 x 543.8 um, partitions 5.4 um from the east edge | top-place-11 |
+| partition WNS at placement | within -47 ps | +121.6 ps, TNS 0 | part-place-05, CI |
+| top WNS at placement | within -47 ps | -318.2 ps, TNS -38,730.8 ps (func mode -65.9 ps) | top-place-12, open |
+| partition utilization at floorplan | 46% to start | 31.3% (outline sized for routing) | part-place-05, CI; part-grt-23 |
+| partition outline | near-square, up to 1:1.2 | 124.2 x 128.5 um (1.035) | part-place-05, CI |
+| top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
 | SLVT share | at most 35% | 16.5% partition, 6.9% top | CI; top-place-10 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
-| partition setup and hold after the clock tree | met at SS and FF | SS +4.7 ps, FF hold +1.9 ps, 3,598 hold buffers | part-grt-16 |
-| partition global route | no overflow | 1,675 after 30 iterations, handed to the detailed router (5,323 at a density of 0.85, part-grt-14); a second route after repair overflowed 3,122 times and lost hold (part-grt-18) | part-grt-16, part-drt-08, open |
-| partition detailed route | clean | 211 router violations after twenty passes, 199 to 408 over the last four (2,821 after five, part-drt-06) | part-drt-07, part-drt-08, open |
-| partition extracted timing | met at SS and FF | SS setup -145.1 ps, TT -15.4 ps, FF met; hold -7.4 ps SS, -17.0 ps FF; clock-pin slew 158.7 ps at 3 pins (TT) | part-signoff-07, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (298 violations, 65 shorts), DRC (2), 8 LVS shorts, slack, clocks, slew at 452 pins and IR drop 0.547% | part-signoff-07, open |
-| partition power and static IR drop | per limits | 74.5 mW; 0.547% VDD, 0.514% VSS against 0.5% | part-signoff-07, open |
-| top clock tree | met at SS and FF | SS -113.4 ps, TNS -14,584.5 ps; hold +9.7 ps SS, -5.0 ps FF; 6,247 HB4xp67 and 12 BUFx2 for hold (14,137 BUFx2 in top-cts-07) | top-cts-11, open |
-| top global route | no overflow | none by the router's final report; the stage read 80 from the stale report of top-grt-07 and skipped its repair (top-cts-12); SS setup -509.3 ps (the flow-only scan_en path), hold -57.7 ps SS and -113.5 ps FF on the flow's constraints | top-grt-11, open |
-| top detailed route | clean | 3 router violations after twelve passes, the lower pins of the stacked staging macros (1,180 after four, top-drt-06) | top-drt-07, open |
-| top extracted timing | met at SS and FF | SS setup -421.1 ps, FF hold -152.3 ps (-369.4 and -131.3 ps in top-signoff-06), 2,261 slew misses, port skew 137.6 ps against 47.15 (96.5), clock-pin slew 146.7 ps against 60 at 4 pins | top-signoff-08, open |
-| top static IR drop | 1.5% | 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-08, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the current top; whole run in 109 minutes: SIGNOFF FAIL on the stale pending row of drc alone (drc finds no marker), 21 checks pass; routing 3 violations and no shorts, 1 LVS short (1,137, 251, 115 and 180 DRC markers in top-signoff-06) | top-finish-07, top-signoff-08, open |
-| flat timing and clock-pin slew, routed | met | func setup -582.3 ps SS, -141.1 ps FF; hold -95.9 ps SS, -152.3 ps FF; -582.3 ps setup and -44.9 ps hold across the boundary; 286 clock pins over 60 ps, worst 493.4 ps (partition alone: 54, worst 161.4 ps) | flat-timing-06, clock-slew-10, clock-slew-11, open |
+| partition setup and hold after the clock tree | met at SS and FF | SS +12.1 ps; hold +6.4 ps SS, -1.4 ps FF; 3,286 hold buffers | part-cts-06, open |
+| partition global route | no overflow | none after 30 iterations (1,675 with the 27.8 um band, part-grt-16); no repair after it | part-grt-24 |
+| partition detailed route | clean | 200 router violations after twenty passes, 185 of them in the west band at x 10 to 40 um; 21 shorts (211 and 157 with the 27.8 um band, part-drt-08) | part-drt-10, open |
+| partition extracted timing | met at SS and FF | SS setup -127.5 ps, TT -8.3 ps, FF met; hold -38.5 ps SS, -64.3 ps FF; port skew 55.3 ps against 47.15; clock-pin slew 64.5 ps at 1 pin (TT) | part-signoff-08, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (200 violations, 19 shorts), DRC (19 in the sampled windows), 18 LVS shorts, slack, clocks, slew at 106 pins and IR drop 0.557% | part-signoff-08, open |
+| partition power and static IR drop | per limits | 74.4 mW; 0.557% VDD, 0.554% VSS against 0.5% | part-signoff-08, open |
+| top clock tree | met at SS and FF | SS -145.1 ps, hold +2.1 ps SS, -7.4 ps FF on the new outline (cts15); on the earlier outline SS -93.9 ps, hold +12.3 ps SS and +0.6 ps FF, with 31 clock gates moved to near taps (top-cts-13) | cts15, top-cts-13, open |
+| top global route | no overflow | 11 overflows north-east of the staging stack on the new outline, so no repair: SS setup -472.6 ps, FF hold -165.0 ps on the flow's constraints (cts15); none on the earlier outline, where setup repair took 65 minutes and hold repair was stopped (top-grt-13) | cts15, top-grt-13, open |
+| top detailed route | clean | earlier outline: 3 router violations after twelve passes, the lower pins of the stacked staging macros (1,180 after four, top-drt-06) | top-drt-07, open |
+| top extracted timing | met at SS and FF | earlier outline: SS setup -421.1 ps, FF hold -152.3 ps (-369.4 and -131.3 ps in top-signoff-06), 2,261 slew misses, port skew 137.6 ps against 47.15 (96.5), clock-pin slew 146.7 ps against 60 at 4 pins | top-signoff-08, open |
+| top static IR drop | 1.5% | earlier outline: 7.29% VDD and 7.45% VSS, both at u_part3's single feed node (13.25% VDD in top-signoff-04, from a channel row fed at its ends) | top-signoff-08, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | earlier outline: GDS and views; whole run in 109 minutes: SIGNOFF FAIL on the stale pending row of drc alone (drc finds no marker), 21 checks pass; routing 3 violations and no shorts, 1 LVS short (1,137, 251, 115 and 180 DRC markers in top-signoff-06) | top-finish-07, top-signoff-08, open |
+| flat timing and clock-pin slew, routed | met | earlier outline: func setup -582.3 ps SS, -141.1 ps FF; hold -95.9 ps SS, -152.3 ps FF; -582.3 ps setup and -44.9 ps hold across the boundary; 286 clock pins over 60 ps, worst 493.4 ps (partition alone: 54, worst 161.4 ps) | flat-timing-06, clock-slew-10, clock-slew-11, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-08) and on the top (top-drt-07, top-finish-07), a
-`make signoff` over the build folder that ran every step to its end, with
-the whole `signoff run` of each level (part-signoff-07, top-signoff-08),
-every logic and function check of the top's sign-off and its macros,
-grid, placement, power, corners, parasitics, sdc, constrained, exceptions
-and crossings checks, the top's drc on the windows that the deck ran on,
+partition (part-drt-10) and, on the earlier outline, on the top
+(top-drt-07, top-finish-07), the partition's global route without
+overflow (part-grt-24), the whole `signoff run` of the partition
+(part-signoff-08) and, on the earlier outline, of the top (top-signoff-08),
 and the project's own checks: four-state reset simulation, scan shift
 through all 44 chains, floorplan and withdrawn-macro checks, coverage,
 flat timing across the hierarchy and clock-pin slew, each shown failing
@@ -144,54 +135,45 @@ on a bad input in CI.
 
 Open:
 
-- the partition's routing (211 router violations after twenty passes,
-  where the count stalled, 127 of them where the global route takes
-  wires across the east macro column; 298 routing violations, 65 routing
-  shorts, 8 LVS shorts and 2 DRC markers by sign-off's count), its timing,
-  slew and clock-pin slew, which no repair after routing has touched (both
-  trials of one broke the reroute, eco-01 and eco-02) and no repair after
-  global routing either: with its 1,675 overflows the incremental reroute
-  after repair did not end (part-grt-17), a whole second route after
-  repair lost hold (part-grt-18, part-grt-19), and a hold repair on an
-  incremental route stopped with GRT-0232 (part-grt-20); and its static
-  drop of 0.547%. Both repairs wait for a global route without overflow,
-  which needs a floorplan that keeps those wires out of the macro column.
-  Delay cells for hold, as at the top, took 71 overflows off but lost
-  16 ps of setup (part-grt-21), so the partition's flow is unchanged;
-- the wider partition floorplan of part-grt-15 (bank channels of
-  12.96 um), tried before the west band was spread and not taken up;
-- the top's repair after global routing, which the stage skips on 80
-  overflows read from the stale congestion report of top-grt-07 while
-  the route itself has none (top-cts-12); `route.tcl` must remove the
-  report before each global route, which re-runs both levels' routing.
-  A repair on the top's route ran for 40 minutes in top-grt-08 without
-  ending. Also the router's last 3 violations, at the lower pins of the
-  stacked staging macros, which need a gap in the stack (top-drt-07);
-- the top's one LVS short, which joins VDD, VSS and the nets of
-  `lsu_rsp_rdata[46]` of `u_part0` and `u_part1` at the partitions' east
-  edge and was not traced further (top-signoff-08);
-- the top's clock tree, whose gated branches arrive late once routed.
-  The `ag` and `pa` clock gates take their clock from
-  `clkbuf_leaf_20_gclk`, 190 um south of them, through three buffers that
-  repair added on that wire, so `ag_clk` reaches its registers at 929 ps
-  SS against a mean of 727 ps (top-drt-07); this sets the worst setup,
-  hold and much of the port skew (137.6 ps, top-signoff-08). A tree built
-  on a heavier clock wire estimate was worse at every corner (top-cts-08),
-  and moving the late gates to earlier taps in two rounds on a global
-  route did not converge (top-cts-09);
-- the top's static drop (7.29% VDD, 7.45% VSS against 1.5%), set by the one
-  node at which each partition's whole current enters the top's grid (44
-  to 52 mV) and by the east band's rows (up to 23 mV VDD, 33 mV VSS)
-  (top-signoff-08, top-ir-01);
-- a whole top `signoff run` without the stale drc row, whose removal came
-  after top-signoff-08, and `make signoff` from a clean checkout with an
-  empty build folder, which was not run; top-signoff-08 reused every flow
-  stage from the build folder by its content key;
+- the partition's routing: 200 router violations after twenty passes, 185 of
+  them in the west band at x 10 to 40 um where the crossbar's cells stand
+  densest (part-drt-10), and by sign-off's count 200 routing violations, 19
+  routing shorts, 18 LVS shorts and 19 DRC markers in the windows that the
+  deck ran on (part-signoff-08);
+- the partition's timing, slew and clock-pin slew (SS setup -127.5 ps, FF
+  hold -64.3 ps, port skew 55.3 ps, slew at 106 pins, and 42 clock tree pins
+  over 60 ps by the project's own check, worst 269.5 ps (clock-slew-12)),
+  which no repair touches after global routing. A whole second route after
+  repair lost hold (-139.6 ps FF) and an incremental one stopped on GRT-0232
+  (part-grt-23); the partition's clock leaves arrive up to 156 ps late after
+  a second route. A repair of the routed layout is needed (eco.tcl is not
+  part of the flow);
+- the partition's static drop of 0.557% against 0.5% (part-signoff-08);
+- the top on the new partition: its global route leaves 11 to 20 overflows,
+  in three cells north-east of the staging stack on broadcast wires, so its
+  repair is skipped, and it has no detailed route, GDS, views or sign-off
+  run yet (cts15, top-cts-14). Its setup after the tree is -145.1 ps, 51 ps
+  worse than on the earlier outline;
+- the top's repair after global routing, which took 65 minutes for setup and
+  mended hold at about 30 endpoints a minute on the earlier outline
+  (top-grt-13); most of its hold misses are at the partitions' load-store
+  inputs, whose hold comes from the partition's views of its clock tree
+  stage, not of its routed layout;
+- the top's own layout issues measured on the earlier outline
+  (top-signoff-08): 3 router violations at the lower pins of the stacked
+  staging macros, which need a gap in the stack, port skew 137.6 ps against
+  47.15, and a static drop of 7.29% / 7.45% against 1.5%, set by the one
+  node at which each partition's whole current enters the top's grid (44 to
+  52 mV) and by the east band's rows;
+- the levels check of the top, which needs the partition's run to say PASS;
+- `make signoff` from a clean checkout with an empty build folder, which was
+  not run; every whole run so far reused flow stages from the build folder
+  by their content key;
 - flat timing and clock-pin slew, which run on the routed levels and fail
-  (flat-timing-06, clock-slew-10, clock-slew-11). Flat timing counts 86
-  drivers as unannotated: 78 sequencer inputs that no packet reads and 8
-  descriptor macro outputs (rd_out[63:56]), none of which drives a load;
-  the check still counts them as misses.
+  (flat-timing-06, clock-slew-10, clock-slew-11, on the earlier outline).
+  Flat timing counts 86 drivers as unannotated: 78 sequencer inputs that no
+  packet reads and 8 descriptor macro outputs (rd_out[63:56]), none of which
+  drives a load; the check still counts them as misses.
 
 ## Tools
 
