@@ -55,7 +55,8 @@ The taller outline costs the top at every step: 51 ps of setup at the
 tree, and a global route that now overflows. The router's table puts it
 on M6 and M7 (192 and 156 in ``cts15``), and its congestion report, whose
 sum the stage reads (11), in three global-route cells at x 38 um, y 389
-um, north-east of the staging stack, on broadcast wires (``bc_data`` and
+um, the north-east corner of the staging stack (x 5.7 to 39.0 um, y 202.6
+to 389.8 um), whose pins face east, on broadcast wires (``bc_data`` and
 ``bc_lane_row``) and their buffers. With overflow the stage skips its
 repair. The larger hold margin mended 39 ps of FF hold at global route
 but took 7,246 cells and 79 ps of setup, so it was not taken, and the
