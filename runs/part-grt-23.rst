@@ -84,6 +84,13 @@ first global route without repair, and its timing is left for a repair
 of the routed layout. The top grows with the partition to 230.3 x
 592.4 um.
 
+A fifth scratch build (v17j) set the layer adjustment to 0.18 just before
+ending the incremental route, as GRT-0704 suggested. Its setup repair
+ended at +0.4 ps, but the incremental route stopped on GRT-0232 again,
+and the router's warning still named 25%, so the setting did not reach
+the incremental route; setting it before ``-start_incremental`` was not
+tried.
+
 4. Not checked
 ==============
 
