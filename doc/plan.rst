@@ -459,7 +459,7 @@ others. The step stays out of the flow until it converges.
 9.1 Top
 -------
 
-The top is 230.3 um wide and 592.4 um tall. The four
+The top is 230.3 um wide and 592.4 um tall (run top-place-12). The four
 partitions stand in one column on the east side, ``u_part0`` at the north,
 with their east edges 5.4 um from the core's east edge, so that each
 partition's load-store pins face their top ports across a band that holds
@@ -485,7 +485,7 @@ east band               5.4 x 550.1      load-store port buffers
 The core is 86.5 + 12 + 124.2 + 5.4 = 228.1 um wide and
 20.1 + 4 x 128.5 + 3 x 12 + 20.1 = 590.2 um tall, with a 1.08 um margin. The
 plan's 510 um grew with the partition, whose outline was set for routing
-(section 9.2). The figures of the top's runs up to top-cts-13 belong to the
+(section 9.2). The figures of the top's runs up to top-grt-13 belong to the
 earlier partition of 124.2 x 116.4 um and a top of 230.3 x 543.8 um.
 
 Inside the west column the return intake and the descriptor macro sit at the
