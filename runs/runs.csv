@@ -126,21 +126,21 @@ top-signoff-07,2026-12-26 00:12,b03c149,tsb_top,sign-off (whole -j 2; stopped),,
 part-grt-20,2026-12-26 01:17,b03c149,tsb_part,hold repair after the second global route (trial),-92.1,-408.2,-129.1,1596,,,,,scratch script on the database of part-grt-19; incremental global route opened before a hold repair; GRT-0232 (congestion too high) stopped it after about 280 iterations; worst hold stayed -104.0 ps FF (detoured leaf clock); TNS -27506 to -5427 ps before the stop; not taken
 top-cts-10,2026-12-26 01:21,4777117,tsb_top,cts (stopped),-113.4,-11986.2,-52.2,,,8009.1,57907,13.5,hold repair with the HB delay cells freed: HB4xp67 chosen; endpoints with little setup slack left (-52.2 ps SS / -39.5 ps FF hold); stopped at the start of its global route; a second hold pass with BUFx2 added
 top-cts-11,2026-12-26 01:39,ca964f2,tsb_top,cts,-113.4,-14584.5,9.7,,,8010.0,57919,13.5,6247 HB4xp67 and 12 BUFx2 for hold (14137 BUFx2 in top-cts-07); FF hold -5.0 ps; 7878 fewer cells and 392 um2 less; three cells on a passing bus input (six to nine)
-top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,0,,8010.0,57919,13.5,tree of top-cts-11; the stage printed 80 overflows from the stale congestion report of top-grt-07 and skipped repair, while the router's final report shows none (top-cts-12); worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads
+top-grt-11,2026-12-26 01:49,ca964f2,tsb_top,global route,-509.3,-143580.9,-57.7,0,,8010.0,57919,13.5,"tree of top-cts-11; the stage printed 80 overflows from the stale congestion report of top-grt-07 and skipped repair, while the router's final report shows none (top-cts-12); worst setup the flow-only scan_en path to a passing bus gate SE (-438.2 in top-grt-09); FF hold -113.5 ps; 10 min on 8 threads"
 top-drt-07,2026-12-26 02:37,ca964f2,tsb_top,detailed route,-509.3,-143580.9,-57.7,0,3,8010.0,57919,13.5,global route of top-grt-11; twelve passes on 14 threads in 44.7 min (31921 / 8117 / 7508 / 424 / 55 / 16 / 16 / 3 and 3 after each of the last four); peak 40.3 GB; alone; the 3 markers are M4 spacing between stacked staging macros and the rdata[0] wire of the macro above
-top-finish-07,2026-12-26 02:48,ca964f2,tsb_top,finish,-475.3,-228284.5,-95.9,,3,8010.0,57919,13.5,route of top-drt-07 filled and merged with the GDS of part-drt-08; 325 MB GDS; views SS TT FF one corner a session; flow extraction: SS hold -95.9 ps (descriptor macro into ag_barrier, whose gated clock arrives at 929.2 ps) and FF hold -152.3 ps on the flow constraints
-part-grt-21,2026-12-26 03:03,ca964f2,tsb_part,cts and global route with delay cells for hold (trial),-203.8,-5036.4,-22.4,1604,,3600.2,24547,44.1,scratch cts.tcl with the top's delay-cell hold repair; 2209 HB4xp67 and 20 BUFx2 (3606 BUFx2 before); setup at the tree -19.8 ps (+4.7); global route overflow 1604 (1675), setup -203.8 ps (-188.0), FF hold -22.4 ps (-43.8); not taken
+top-finish-07,2026-12-26 02:48,ca964f2,tsb_top,finish,-475.3,-228284.5,-95.9,,3,8010.0,57919,13.5,"route of top-drt-07 filled and merged with the GDS of part-drt-08; 325 MB GDS; views SS TT FF one corner a session; flow extraction: SS hold -95.9 ps (descriptor macro into ag_barrier, whose gated clock arrives at 929.2 ps) and FF hold -152.3 ps on the flow constraints"
+part-grt-21,2026-12-26 03:03,ca964f2,tsb_part,cts and global route with delay cells for hold (trial),-203.8,-5036.4,-22.4,1604,,3600.2,24547,44.1,"scratch cts.tcl with the top's delay-cell hold repair; 2209 HB4xp67 and 20 BUFx2 (3606 BUFx2 before); setup at the tree -19.8 ps (+4.7); global route overflow 1604 (1675), setup -203.8 ps (-188.0), FF hold -22.4 ps (-43.8); not taken"
 part-signoff-07,2026-12-26 02:56,b03c149,tsb_part,sign-off,-145.1,,-17.0,,2,3636.1,25924,44.6,whole run on 8 cores in make signoff (top-signoff-08) on the layout of part-drt-08; SIGNOFF OPEN 20 passed; every figure the same as part-signoff-06; runs/signoff.csv unchanged
 top-signoff-08,2026-12-26 04:46,ca964f2,tsb_top,sign-off (whole),-421.1,,-152.3,,0,8010.0,57919,13.5,make signoff over the build folder; whole run on 4 cores in 109 min at up to 23.3 GB; SIGNOFF FAIL on the stale pending row of drc alone (no marker in the sampled windows); routing 3 violations and no shorts; 1 LVS short; setup -421.1 ps SS; hold -95.9 SS / -152.3 FF; port skew 137.6 ps; clock-pin slew 146.7 ps at 4 pins; slew 2261 pins; IR 7.29/7.45%; 354.2 mW
 flat-timing-06,2026-12-26 04:55,ca964f2,both,flat timing (routed),-582.3,-294308.1,-152.3,,,,,,own check in make signoff (top-signoff-08) on part-signoff-07 and top-signoff-08; 70 findings; func setup -582.3 ps SS (bc_lane_bank[50] into u_part0 hit registers) and -141.1 ps FF; hold -95.9 ps SS and -152.3 ps FF; across the boundary hold -15.8 ps SS and -44.9 ps FF (lsu_req_wdata into u_part1)
 clock-slew-10,2026-12-26 04:58,ca964f2,both,clock slew (routed),,,,,,,,,own check in make signoff (top-signoff-08); 286 pins over 60 ps typical; worst 493.4 ps at u_part1/clkbuf_0_gclk/A; the partition-alone check of the same step did not start since make stopped at this one (Makefile fixed)
 clock-slew-11,2026-12-26 05:03,ca964f2,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-07 run by hand after make signoff; 54 pins over 60 ps typical; worst 161.4 ps at clkbuf_macro_134554/A (the same as clock-slew-08)
-part-mutants-01,2026-12-26 05:00,ca964f2,tsb_part,bench and mutants,,,,,,,,,signoff --only bench and mutants after a workload sequence across rows 127 and 128; survivor 11 (bank_hit[27] of g_bank[1] stuck at 1 in the row mask) now caught; bench_cycles 5553 to 5585, other figures unchanged
+part-mutants-01,2026-12-26 05:00,ca964f2,tsb_part,bench and mutants,,,,,,,,,"signoff --only bench and mutants after a workload sequence across rows 127 and 128; survivor 11 (bank_hit[27] of g_bank[1] stuck at 1 in the row mask) now caught; bench_cycles 5553 to 5585, other figures unchanged"
 top-cts-12,2026-12-26 05:38,ca964f2,tsb_top,cts and global route with far clock gates re-hung (trial),-307.9,-70308.2,-112.0,0,,8097.7,58783,13.7,scratch cts_top.tcl: 14 of 84 clock gates more than 60 um from their driver moved to the nearest tap within 40 um by arrival; global route setup -307.9 ps SS (-509.3) and -101.3 ps FF (-280.6) before repair; hold -42.2 SS / -112.0 FF; found that the stage has read 80 overflows from the stale congestion report of top-grt-07 since then; repair after global routing still running at the record; not taken
 part-drt-09,2026-12-26 08:27,a87c7c4,tsb_part,global and detailed route,-188.0,-2078.9,-43.8,1675,211,3636.1,25924,44.6,route.tcl with one route-and-count procedure (router total 1712 beside the report's 1675); repair skipped; 12 threads in 1 h 34 min beside the top; final DEF byte for byte that of part-drt-08
 top-cts-13,2026-12-26 07:03,a87c7c4,tsb_top,cts,-93.9,-7474.8,12.3,,,7981.1,57642,13.5,31 clock gates re-hung to near taps (errors over 30 ps or drivers over 60 um away); FF hold +0.6 ps; func mode at the tree -66.9 ps setup and -14.8 ps FF hold with 5 of 8716 registers over 47.15 ps from the mean (scratch); three earlier versions stopped (NULL net; gates piled on one tap)
 part-grt-23,2026-12-26 08:45,a87c7c4,tsb_part,global route (outline trials),-117.0,-2518.8,-76.3,0,,,,31.3,scratch builds: middle band 40 um (v17) no overflow; 45.4 um (v18) 434; row channels (v19) 108 and -315.2 ps; v17 whole reroute after repair hold -139.6 ps FF; v17i incremental reroute GRT-0232; v17 outline taken without repair
-top-grt-13,2026-12-26 08:57,a87c7c4,tsb_top,global route (stopped in repair),-365.7,-56032.8,-73.9,0,,,,,tree of top-cts-13; no overflow; before repair on the flow's constraints; func setup repair 65 min on 3 threads: 623 to 425 endpoints, worst -103.7 ps (u_err_queue.overflow); hold repair on 4057 endpoints stopped after 42 min at 1240 (-50.5 ps) when the partition outline changed; no database
+top-grt-13,2026-12-26 08:57,a87c7c4,tsb_top,global route (stopped in repair),-365.7,-56032.8,-73.9,0,,,,,"tree of top-cts-13; no overflow; before repair on the flow's constraints; func setup repair 65 min on 3 threads: 623 to 425 endpoints, worst -103.7 ps (u_err_queue.overflow); hold repair on 4057 endpoints stopped after 42 min at 1240 (-50.5 ps) when the partition outline changed; no database"
 top-place-12,2026-12-26 09:13,075b30b,tsb_top,place,-318.2,-38730.8,7.2,,,,,11.1,core 228.1 x 590.2 um for the partition of 124.2 x 128.5 um; func setup -65.9 ps; floorplan check PASS (10 rules)
 top-cts-14,2026-12-26 09:49,075b30b,tsb_top,cts and global route (hold margin 25 ps trial),-551.8,-582916.6,-125.9,20,,8909.9,67075,13.9,uncommitted hold margin 25 ps at the tree: setup -148.3 ps and hold +32.5 / +5.5 ps at the tree; global route overflow 20 (router total 336) on M6 and M7 so repair skipped; against the committed 5 ps (scratch cts15) 7246 more cells and 79 ps less setup for 39 ps more FF hold; not taken
 cts15,2026-12-26 10:24,075b30b,tsb_top,cts and global route (scratch),-472.6,-280084.9,-165.0,11,,8235.1,59829,12.8,committed tree stage on top-place-12 in a scratch folder (3 threads); setup -145.1 ps and hold +2.1 / -7.4 ps at the tree; global route overflow 11 (router total 357; M6 192 and M7 156)
@@ -150,3 +150,18 @@ part-grt-24,2026-12-26 09:01,075b30b,tsb_part,global route,-117.0,-2518.8,-76.3,
 part-drt-10,2026-12-26 10:40,075b30b,tsb_part,detailed route,-127.5,-4967.9,-64.3,0,200,3616.3,25657,37.5,twenty passes on 12 threads in 1 h 39 min beside the top; 200 violations (21 shorts); 185 of them at x 10-40 um in the west band; 2 at x 100-120 um (127 before); figures at 6_final (SS hold -47.2 ps)
 part-signoff-08,2026-12-26 10:54,075b30b,tsb_part,sign-off,-127.5,,-64.3,,19,3616.3,25657,37.5,whole run on 12 cores in 8 min 48 s on the layout of part-drt-10; SIGNOFF OPEN 20 passed; routing 200 violations and 19 shorts; 18 LVS shorts; 19 DRC markers in 36 windows; setup -127.5 ps SS and -8.3 TT; hold -38.5 SS and -64.3 FF; port skew 55.3 ps; clock-pin slew 64.5 ps at 1 pin; slew at 106 pins; IR 0.557/0.554%; 74.37 mW
 clock-slew-12,2026-12-26 11:14,075b30b,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-08; 42 pins over 60 ps typical; worst 269.5 ps at clkbuf_leaf_33_gclk_regs/A; scan-sim-part PASS on the same build
+eco-03,2026-12-26 12:49,075b30b,tsb_part,post-route repair (failed),-127.5,-4967.9,-64.3,5624,,,,,scratch trial of eco.tcl with -allow_congestion on the incremental global route; 2303 hold and 6 slew buffers; incremental route read half the resource and left 5624 overflows; first router pass 1820321 violations; stopped; no database
+eco-04,2026-12-26 13:01,075b30b,tsb_part,post-route repair with a whole new route (stopped),-217.0,-5220.3,-59.0,102,,,,,scratch eco.tcl that removes every signal wire after the repair on part-drt-10; 2303 hold buffers gave +10 ps hold on extracted parasitics; the new global route read -44.1 SS / -59.0 FF hold and -217.0 ps setup; stopped before the detailed route
+top-cts-15,2026-12-26 12:40,4797871,tsb_top,cts,-145.1,-37003.1,-7.4,,,8235.1,59829,12.8,committed flow on the taller partition (flow files of 075b30b); the figures of the scratch run cts15; 14 clock gates moved; 14.6 min on 8 threads at 1.9 GB
+top-grt-15,2026-12-26 12:54,4797871,tsb_top,global route,-472.6,-280084.9,-165.0,11,,8235.1,59829,12.8,11 overflows (router total 357) north-east of the staging stack on bc_data and bc_lane_row wires; repair skipped; SS hold -97.2 ps; 14.1 min on 8 threads
+top-drt-08,2026-12-26 13:53,4797871,tsb_top,detailed route,-472.6,-280084.9,-165.0,11,3,8235.1,59829,12.8,twelve passes on 14 threads in 58.4 min at up to 42.9 GB (36941 / 9230 / 8508 / 296 / 58 / 39 / 39 / 27 / 27 / 5 / 5 / 3); the 3 markers are M4 spacing at the stacked staging macros as in top-drt-07
+top-finish-08,2026-12-26 13:57,4797871,tsb_top,finish,-623.8,-489312.4,-249.5,,3,8235.1,59829,12.8,route of top-drt-08 filled and merged with the GDS of part-drt-10; 344 MB GDS; flow extraction: SS hold -187.9 ps and FF hold -249.5 ps with no repair in any stage
+top-signoff-09,2026-12-26 16:09,4797871,tsb_top,sign-off (whole),-623.8,,-249.5,,1,8235.1,59829,12.8,signoff command of make signoff-top on top-finish-08 with part-signoff-08; whole run on 4 cores in 119.6 min at up to 20.9 GB; SIGNOFF FAIL on the LVS pending row (the short is gone) and 1 DRC marker in u_part1 west band; routing 3 violations; setup -623.8 SS; hold -187.9 SS / -249.5 FF; port skew 269.4 ps; clock-pin slew 191.7 ps at 7 pins; slew 2801 pins; IR 7.46/7.02%; 355.2 mW
+flat-timing-07,2026-12-26 16:18,4797871,both,flat timing (routed),-623.8,-458872.0,-249.5,,,,,,own check on part-signoff-08 and top-signoff-09; 70 findings; across the boundary -340.9 ps setup SS (bc_lane_row into u_part3) and -123.2 ps hold FF (bc_lane_row into u_part1); FF setup -195.1 ps; 90 unannotated drivers
+clock-slew-14,2026-12-26 16:22,4797871,both,clock slew (routed),,,,,,,,,own check make clock-slew on part-signoff-08 and top-signoff-09; 386 pins over 60 ps typical; worst 718.1 ps at u_part1/clkbuf_0_gclk/A
+part-repair-01,2026-12-26 13:12,4797871,tsb_part,repair after global route (failed),,,,,,,,,scratch grt_repair.tcl on part-grt-24: setup +0.4 ps and hold +10.0 ps on its own estimates; stopped on RSZ-0060 at 2907 hold buffers (10% bound); no database
+part-repair-02,2026-12-26 13:24,6a56b1c,tsb_part,repair after global route,-85.9,-4275.5,-18.6,0,,3945.4,30122,40.9,make repair-part in a second build folder on part-grt-24 (flow files of 6a56b1c; run before the commit from the same files); 24 slew and 2907 hold buffers; incremental route counted only the rerouted nets demand (122665 of 533690); SS hold -3.2 ps; 9.5 min
+part-drt-11,2026-12-26 16:35,6a56b1c,tsb_part,detailed route,-85.9,-4275.5,-18.6,0,779,3945.4,30122,40.9,second build folder on part-repair-02; twenty passes on 10 threads in 161 min at up to 17.1 GB (33057 ... 1302 / 954 / 779); 767 of the 779 markers and most of the 100 shorts in the west band x 0 to 40 y 30 to 90
+part-finish-11,2026-12-26 16:39,6a56b1c,tsb_part,finish and views,-110.7,-5782.5,-19.8,,779,3945.4,30122,40.9,route of part-drt-11 filled and streamed; views SS TT FF one corner a session; flow extraction SS hold -10.6 ps
+part-signoff-09,2026-12-26 16:48,6a56b1c,tsb_part,sign-off,-110.7,,-19.8,,71,3945.4,30122,40.9,whole run on 8 cores in 8 min 39 s on the layout of part-drt-11; SIGNOFF OPEN 19 passed (lock N/A from the second checkout); 779 router violations; 60 LVS shorts; 71 DRC markers in 36 windows; setup -110.7 SS and TT met; hold -10.6 SS / -19.8 FF with 20 endpoints at FF (676 before); port skew 56.6 ps; clock-pin slew 65.9 ps 1 pin; slew 65 pins; IR 0.537/0.519%; 74.7 mW; scan-sim-part PASS
+clock-slew-13,2026-12-26 16:50,6a56b1c,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-09; 67 pins over 60 ps typical (42 findings); worst 143.5 ps at clkbuf_0_gclk/A

@@ -4,19 +4,19 @@ tsb_part,bench_lsu_read_latency,6
 tsb_part,bench_mixed_returns_per_kcycle,213
 tsb_part,bench_returns_per_kcycle,1000
 tsb_part,bench_sustained_returns_per_kcycle,472
-tsb_part,cell_area_um2,3616.29
+tsb_part,cell_area_um2,3945.41
 tsb_part,core_area_um2,15421
 tsb_part,die_area_um2,15962.2
 tsb_part,excepted_endpoints,0
 tsb_part,exceptions,2
-tsb_part,hold_slack_ns,-0.064274
+tsb_part,hold_slack_ns,-0.019755
 tsb_part,period_ns,0.943
-tsb_part,power_mw,74.3705
-tsb_part,setup_slack_ns,-0.127476
+tsb_part,power_mw,74.736
+tsb_part,setup_slack_ns,-0.110671
 tsb_part,synth_cells,19053
 tsb_part,timed_endpoints,20524
-tsb_part,wire_length_um,315778
-tsb_top,bench_cycles,5553
+tsb_part,wire_length_um,324354
+tsb_top,bench_cycles,5585
 tsb_top,bench_error_delay_barrier,4
 tsb_top,bench_error_delay_packet,4
 tsb_top,bench_error_delay_return,3
@@ -30,16 +30,16 @@ tsb_top,bench_returns_per_kcycle,1000
 tsb_top,bench_sustained_returns_per_kcycle,472
 tsb_top,bench_tile_returns_per_kcycle,1000
 tsb_top,bench_tsb_resets,7
-tsb_top,cell_area_um2,8010
-tsb_top,core_area_um2,123541
-tsb_top,die_area_um2,125209
+tsb_top,cell_area_um2,8235.12
+tsb_top,core_area_um2,134627
+tsb_top,die_area_um2,136399
 tsb_top,excepted_endpoints,8
 tsb_top,exceptions,6
-tsb_top,hold_slack_ns,-0.152331
+tsb_top,hold_slack_ns,-0.249522
 tsb_top,max_delays_ns,0.4
 tsb_top,period_ns,0.943
-tsb_top,power_mw,354.161
-tsb_top,setup_slack_ns,-0.421065
+tsb_top,power_mw,355.182
+tsb_top,setup_slack_ns,-0.623785
 tsb_top,synth_cells,34078
 tsb_top,timed_endpoints,55848
-tsb_top,wire_length_um,2.34027e+06
+tsb_top,wire_length_um,2.54978e+06
