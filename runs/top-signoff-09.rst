@@ -57,7 +57,7 @@ power                           354.2 mW         355.2 mW
 
 The run fails on two rows, not on the layout's worst misses: the LVS short
 of the earlier partition is gone, so its pending row had to go, and the
-one DRC marker has no row. That marker lies in ``u_part1`` at about x 23
+one DRC marker has no row. That marker lies in ``u_part1`` at about x 22
 um of the partition, in the west band where the partition's router left
 its violations. Timing is worse than on the earlier outline because no
 stage repaired it: the global route's 11 overflows make the stage skip its
