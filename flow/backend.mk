@@ -22,20 +22,19 @@ STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2st
 # has up to twenty passes and stops earlier once clean.
 PART_DRT_END_ITER := 19
 
-# The partition does not repair after global routing. With the 1,675
+# route.tcl does not repair the partition after global routing. With the 1,675
 # overflows of the 28 um band the incremental reroute after repair did not
 # end (part-grt-17), and a whole second route overflowed 3,122 times and
 # left FF hold at -77.4 ps against -43.8 ps (part-grt-18). With the 40 um
 # band the first route has no overflow, but the whole second route after
 # repair left hold at -142.0 ps SS and -139.6 ps FF against -42.9 and
 # -76.3 ps before it, and an incremental one stopped on GRT-0232 once the
-# hold buffers were in (part-grt-23). Detailed routing starts from the
-# first route, and timing is left to a repair of the routed layout.
-# route.tcl therefore does not repair the partition, and grt_repair.tcl
-# repairs it inside an incremental route of the changed nets, keeping the
-# first route's clock wires; its hold margin is PART_GRT_HOLD_MARGIN ps.
-# A repair of the routed layout followed by a whole new route lost its
-# hold again (eco-04).
+# hold buffers were in (part-grt-23). So grt_repair.tcl, a stage of its
+# own, repairs the first route's database inside an incremental route of
+# the changed nets with overflow allowed, keeping the first route's clock
+# wires (part-repair-02); its hold margin is PART_GRT_HOLD_MARGIN ps, and
+# detailed routing starts from its database. A repair of the routed layout
+# followed by a whole new route lost its hold again (eco-04).
 PART_GRT_REPAIR_LIMIT := -1
 PART_GRT_HOLD_MARGIN  := 10
 
