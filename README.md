@@ -78,7 +78,7 @@ top's figures come from the flow files of commit 075b30b, run at commit
 top-finish-08, top-signoff-09, flat-timing-07, clock-slew-14); the
 committed flow now builds the top's GDS and views on the repaired
 partition, which no top run has used yet. Those marked CI were made by
-`.ci/run` on a clean clone of commit 00a76b5 with an empty HOME (16 passed, 0 failed; the commit after it changes this README only).
+`.ci/run` on a clean clone of commit 34c5915 with an empty HOME (16 passed, 0 failed; the commit after it changes this README only).
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they are
 estimates until the layout is extracted.
