@@ -22,21 +22,15 @@ STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2st
 # has up to twenty passes and stops earlier once clean.
 PART_DRT_END_ITER := 19
 
-# route.tcl does not repair the partition after global routing. With the 1,675
-# overflows of the 28 um band the incremental reroute after repair did not
-# end (part-grt-17), and a whole second route overflowed 3,122 times and
-# left FF hold at -77.4 ps against -43.8 ps (part-grt-18). With the 40 um
-# band the first route has no overflow, but the whole second route after
-# repair left hold at -142.0 ps SS and -139.6 ps FF against -42.9 and
-# -76.3 ps before it, and an incremental one stopped on GRT-0232 once the
-# hold buffers were in (part-grt-23). So grt_repair.tcl, a stage of its
-# own, repairs the first route's database inside an incremental route of
-# the changed nets with overflow allowed, keeping the first route's clock
-# wires (part-repair-02); its hold margin is PART_GRT_HOLD_MARGIN ps, and
-# detailed routing starts from its database. A repair of the routed layout
-# followed by a whole new route lost its hold again (eco-04).
-PART_GRT_REPAIR_LIMIT := -1
-PART_GRT_HOLD_MARGIN  := 10
+# route.tcl repairs the partition after global routing, inside an
+# incremental route in the same session, so that the repaired nets are
+# routed against every other net's demand and the clock nets keep their
+# wires. A whole second route after repair lost the repair's hold
+# (part-grt-23), and an incremental route in a stage of its own, which knew
+# only the rerouted nets' demand, left 779 router violations in the west
+# band (part-repair-02, part-drt-11). The hold margin is
+# PART_GRT_HOLD_MARGIN ps.
+PART_GRT_HOLD_MARGIN := 10
 
 # Global routing stops the flow on overflow above this limit. After thirty
 # iterations it leaves a few thousand overflows at the macro blocks' edges
@@ -44,10 +38,9 @@ PART_GRT_HOLD_MARGIN  := 10
 PART_GRT_OVERFLOW_LIMIT := 6000
 
 PART_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(PART_PLACE_KEY))
-PART_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_CTS_KEY) $(PART_GRT_REPAIR_LIMIT) \
+PART_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_CTS_KEY) $(PART_GRT_HOLD_MARGIN) \
 	$(PART_GRT_OVERFLOW_LIMIT))
-PART_REPAIR_KEY := $(call content_key,$(FLOW_SCRIPTS)/grt_repair.tcl,$(PART_GRT_KEY) $(PART_GRT_HOLD_MARGIN))
-PART_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_REPAIR_KEY) $(PART_DRT_END_ITER))
+PART_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(PART_GRT_KEY) $(PART_DRT_END_ITER))
 PART_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(PART_ROUTE_KEY))
 PART_FINAL_VIEWS_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,views.tcl abstract_lef.tcl load.tcl),\
 	$(PART_FINISH_KEY) $(PART_VIEW_CORNERS))
@@ -58,7 +51,6 @@ PART_CTS_VIEWS_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,views.tcl 
 PART_CTS_STAMP    := $(PART_DIR)/cts.$(PART_CTS_KEY).stamp
 PART_CTS_VIEWS_STAMP := $(PART_DIR)/cts_views.$(PART_CTS_VIEWS_KEY).stamp
 PART_GRT_STAMP    := $(PART_DIR)/grt.$(PART_GRT_KEY).stamp
-PART_REPAIR_STAMP := $(PART_DIR)/repair.$(PART_REPAIR_KEY).stamp
 PART_ROUTE_STAMP  := $(PART_DIR)/route.$(PART_ROUTE_KEY).stamp
 PART_FINISH_STAMP := $(PART_DIR)/finish.$(PART_FINISH_KEY).stamp
 PART_FINAL_VIEWS_STAMP := $(PART_DIR)/final_views.$(PART_FINAL_VIEWS_KEY).stamp
@@ -72,11 +64,10 @@ PART_CTS_VIEWS   := $(PART_DIR)/cts_views
 openroad_stage = $(call run_logged,$(PART_ENV) IN_ODB=$(PART_DIR)/$(2) OUT_ODB=$(PART_DIR)/$(3) $(4) \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(1),$(PART_DIR)/$(basename $(3)).log)
 
-.PHONY: cts-part cts-views-part grt-part repair-part route-part finish-part views-part
+.PHONY: cts-part cts-views-part grt-part route-part finish-part views-part
 cts-part:    $(PART_CTS_STAMP)
 cts-views-part: $(PART_CTS_VIEWS_STAMP)
 grt-part:    $(PART_GRT_STAMP)
-repair-part: $(PART_REPAIR_STAMP)
 route-part:  $(PART_ROUTE_STAMP)
 finish-part: $(PART_FINISH_STAMP)
 views-part:  $(PART_FINAL_VIEWS_STAMP)
@@ -85,30 +76,23 @@ views-part:  $(PART_FINAL_VIEWS_STAMP)
 # Clock tree, routing and fill
 # -----------------------------------------------------------------------------
 $(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
-	rm -f $(PART_DIR)/cts.*.stamp $(PART_DIR)/grt.*.stamp $(PART_DIR)/repair.*.stamp $(PART_DIR)/route.*.stamp \
+	rm -f $(PART_DIR)/cts.*.stamp $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp \
 		$(PART_DIR)/finish.*.stamp $(PART_DIR)/final_views.*.stamp
 	$(call openroad_stage,cts.tcl,3_place.odb,4_cts.odb)
 	test -s $(PART_DIR)/4_cts.odb
 	touch $@
 
 $(PART_GRT_STAMP): | $(PART_CTS_STAMP)
-	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/repair.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
+	rm -f $(PART_DIR)/grt.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
 		$(PART_DIR)/final_views.*.stamp
 	$(call openroad_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global GRT_OVERFLOW_LIMIT=$(PART_GRT_OVERFLOW_LIMIT) \
-		GRT_REPAIR_OVERFLOW_LIMIT=$(PART_GRT_REPAIR_LIMIT))
+		GRT_HOLD_MARGIN=$(PART_GRT_HOLD_MARGIN))
 	test -s $(PART_DIR)/5_1_global_route.odb
 	touch $@
 
-$(PART_REPAIR_STAMP): | $(PART_GRT_STAMP)
-	rm -f $(PART_DIR)/repair.*.stamp $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp \
-		$(PART_DIR)/final_views.*.stamp
-	$(call openroad_stage,grt_repair.tcl,5_1_global_route.odb,5_1_repaired.odb,GRT_HOLD_MARGIN=$(PART_GRT_HOLD_MARGIN))
-	test -s $(PART_DIR)/5_1_repaired.odb
-	touch $@
-
-$(PART_ROUTE_STAMP): | $(PART_REPAIR_STAMP)
+$(PART_ROUTE_STAMP): | $(PART_GRT_STAMP)
 	rm -f $(PART_DIR)/route.*.stamp $(PART_DIR)/finish.*.stamp $(PART_DIR)/final_views.*.stamp
-	$(call openroad_stage,route.tcl,5_1_repaired.odb,5_route.odb,ROUTE_STEP=detailed DRT_END_ITER=$(PART_DRT_END_ITER))
+	$(call openroad_stage,route.tcl,5_1_global_route.odb,5_route.odb,ROUTE_STEP=detailed DRT_END_ITER=$(PART_DRT_END_ITER))
 	test -s $(PART_DIR)/5_route.odb
 	touch $@
 

@@ -38,18 +38,14 @@ TOP_GRT_ITERATIONS     := 10
 TOP_GRT_OVERFLOW_LIMIT := 40000
 TOP_DRT_END_ITER       := 11
 
-# The top repairs after global routing only without overflow. With the 80
-# overflows of top-grt-07 the repair was tried (top-grt-08): setup repair
-# took 40 minutes and left the worst endpoint as it was, and hold repair,
-# past its buffer share after the tree's 14,137 hold buffers, could only
-# resize. Later routes without overflow left the congestion report of
-# top-grt-07 in place, and the stage read its 80 overflows again and
-# skipped the repair up to top-grt-11 (top-cts-12). route.tcl now removes
-# the report before each route.
-TOP_GRT_REPAIR_LIMIT   := 0
+# The top is repaired after global routing with its overflow left, inside an
+# incremental route in the same session (see route.tcl). Without the repair
+# the 11 overflows of top-grt-15 left the routed top at -623.8 ps setup and
+# -249.5 ps hold (top-signoff-09). Its hold margin is TOP_GRT_HOLD_MARGIN ps.
+TOP_GRT_HOLD_MARGIN := 10
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
-	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_REPAIR_LIMIT))
+	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_HOLD_MARGIN))
 TOP_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_GRT_KEY) $(TOP_DRT_END_ITER))
 TOP_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(TOP_ROUTE_KEY) $(PART_FINISH_KEY))
 TOP_FINAL_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views_top.tcl $(FLOW_SCRIPTS)/load.tcl,\
@@ -122,7 +118,7 @@ $(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
 	$(top_backend_list)
 	$(call top_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global \
 		GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) GRT_REPAIR_OVERFLOW_LIMIT=$(TOP_GRT_REPAIR_LIMIT))
+		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN))
 	test -s $(TOP_DIR)/5_1_global_route.odb
 	touch $@
 

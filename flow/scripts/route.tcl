@@ -41,6 +41,17 @@ if {$step eq "global"} {
     }
   }
 
+  # The total overflow in the last "Final congestion report" table of the
+  # router's messages; a missing table or total stops the stage.
+  proc table_total {messages} {
+    set at [string last "Final congestion report" $messages]
+    if {$at < 0 || ![regexp -line {^Total\s.*/\s*(\d+)\s*$} [string range $messages $at end] -> total]} {
+      puts "Error: no total overflow in the router's final congestion report"
+      exit 1
+    }
+    return $total
+  }
+
   # Global route with the level's iterations, and its overflow, summed over
   # the congestion report's markers. The router writes that report only when
   # overflow remains, and leaves an old one in place when it ends without
@@ -54,11 +65,7 @@ if {$step eq "global"} {
     file delete -force $congestion
     tee -variable messages [list global_route -congestion_iterations $iterations -allow_congestion \
       -congestion_report_file $congestion -verbose]
-    set table [string range $messages [string last "Final congestion report" $messages] end]
-    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $table -> total]} {
-      puts "Error: no total overflow in the router's final congestion report"
-      exit 1
-    }
+    set total [table_total $messages]
     set overflow 0
     if {[file exists $congestion]} {
       set report [open $congestion]
@@ -87,46 +94,62 @@ if {$step eq "global"} {
   set overflow [route_and_count $congestion $grt_iterations $grt_overflow_limit "global route"]
 
   # ---------------------------------------------------------------------------
-  # Repair on global-route parasitics
+  # Repair on global-route parasitics, inside an incremental route
   # ---------------------------------------------------------------------------
-  # Without this repair the partition lost 150 ps of setup against the tree
-  # stage and the top 400 ps, and both missed hold (part-signoff-04,
-  # top-signoff-04). With overflow left, the incremental reroute after
-  # repair did not end: over twenty minutes a reroute with 5,323 overflows
-  # (part-grt-14), over 55 minutes with 1,675 (part-grt-17). So the repair
-  # runs on the parasitics of this route, the cells are legalized, and the
-  # whole design is routed again with the same bounded iterations, which
-  # takes as long as the first route. A level names the overflow up to which
-  # it repairs (GRT_REPAIR_OVERFLOW_LIMIT, default none); above it, detailed
-  # routing starts from the timing printed here.
+  # Without a repair here the partition lost 150 ps of setup against the
+  # tree stage and the top 400 ps, and both missed hold (part-signoff-04,
+  # top-signoff-04). A whole second route after repair moved the clock nets
+  # and took the partition's FF hold from -76.3 ps to -139.6 ps
+  # (part-grt-23). An incremental route in a session of its own, started
+  # from the written database, kept the repair's hold, but it knew the
+  # demand of the rerouted nets only, so they were routed as if the rest of
+  # the partition were empty, and the detailed router left 779 violations
+  # where it had left 200 (part-repair-02, part-drt-11). So the repair runs
+  # here, in the session of the first route, where the router holds every
+  # net's route: only the nets that the repair changes are routed again,
+  # against the demand of all the others, and the clock nets keep their
+  # wires. Overflow is allowed in the incremental route, as in the first:
+  # without it the route stopped on GRT-0232 once the hold buffers were in
+  # (part-grt-23), and the detailed router clears what remains. A level
+  # with overflow left is repaired too: its repaired nets take the least
+  # crowded way the router finds, where the whole second route of the
+  # earlier flow did not end (part-grt-14, part-grt-17).
   estimate_parasitics -global_routing
   corner_slack 5_1_before_repair
 
-  set repair_limit [expr {[info exists ::env(GRT_REPAIR_OVERFLOW_LIMIT)] ? $::env(GRT_REPAIR_OVERFLOW_LIMIT) : 0}]
-  set repaired [expr {$overflow <= $repair_limit}]
-  if {$repaired} {
-    puts "route: repair with $overflow overflows (limit $repair_limit)"
-    # Setup is repaired in the func mode, with scan_en held low as sign-off
-    # holds it there. Left free, scan_en reaches every clock gate's test
-    # enable within one 943 ps cycle, a path that neither sign-off mode
-    # times (shift holds scan_en high, at a 5000 ps clock), and the setup
-    # repair stayed on it for 37 minutes at -178.1 ps (top-cts-12). Slew,
-    # capacitance and hold are repaired with scan_en free, so that its
-    # buffer tree and the shift paths are repaired too.
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -repair_tns 100 -verbose
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
-    detailed_placement
-    check_placement -verbose
-    global_connect
+  # Setup is repaired in the func mode, with scan_en held low as sign-off
+  # holds it there. Left free, scan_en reaches every clock gate's test
+  # enable within one 943 ps cycle, a path that neither sign-off mode times
+  # (shift holds scan_en high, at a 5000 ps clock), and the setup repair
+  # stayed on it for 37 minutes at -178.1 ps (top-cts-12). Slew,
+  # capacitance and hold are repaired with scan_en free, so that its buffer
+  # tree and the shift paths are repaired too. Hold took 2,907 buffers at a
+  # 10 ps margin in the partition, past the bound of 10% of the cells
+  # (RSZ-0060, part-repair-01), so the bound is 20%. A level gives its hold
+  # margin in GRT_HOLD_MARGIN (ps, default 10).
+  set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
+  puts "route: repair with $overflow overflows, hold margin $hold_margin ps"
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100 -verbose
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
 
-    set overflow [route_and_count $congestion $grt_iterations $grt_overflow_limit "global route after repair"]
-    estimate_parasitics -global_routing
-  } else {
-    puts "route: repair skipped, $overflow overflows above the repair limit $repair_limit"
+  # The router's total overflow after the incremental route, from its final
+  # congestion table, which counts every net's demand in this session; a
+  # missing table stops the stage.
+  tee -variable messages {global_route -end_incremental -allow_congestion -verbose}
+  set overflow [table_total $messages]
+  puts "route: global route after repair, overflow $overflow (router total, limit $grt_overflow_limit)"
+  if {$overflow > $grt_overflow_limit} {
+    puts "Error: the global route after repair overflows"
+    exit 1
   }
+  estimate_parasitics -global_routing
 
   write_db $::env(OUT_ODB)
   stage_report
@@ -136,7 +159,7 @@ if {$step eq "global"} {
   # pass takes every level to GDS and sign-off however far it misses, and
   # the miss is then read in the extracted figures.
   set slow_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  if {$repaired && $slow_setup < -30} {
+  if {$slow_setup < -30} {
     puts [format "route: setup WNS %.1f ps at global route, beyond the -30 ps from which routing is expected to close" $slow_setup]
   }
 
