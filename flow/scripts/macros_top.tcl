@@ -65,7 +65,10 @@ lassign [master_size $staging_master] stage_width stage_height
 set column_x1 [expr {$part_x - $partition_channel}]
 set stack_x   [expr {$site_width * ceil(($core_x0 + $staging_west_gap) / $site_width - 1e-6)}]
 set channel_y [expr {$core_y1 - $band_height - 2 * $part_height - 1.5 * $partition_channel}]
-set stack_y   [expr {$channel_y - [llength $staging] * $stage_height / 2.0}]
+# The macros stand staging_gap apart: abutted, the router left an M4
+# spacing violation at the lowest read data pin of each of the upper three,
+# against the macro below (top-drt-08).
+set stack_y   [expr {$channel_y - ([llength $staging] * $stage_height + ([llength $staging] - 1) * $staging_gap) / 2.0}]
 if {$stack_x + $stage_width > $column_x1 - 4 * $macro_halo} {
   puts "Error: the staging stack does not fit the logic column"
   exit 1
@@ -73,7 +76,7 @@ if {$stack_x + $stage_width > $column_x1 - 4 * $macro_halo} {
 foreach name $staging {
   place_macro -macro_name $name -location [list $stack_x $stack_y] -orientation MY
   puts [format "macros: %s at %.3f %.3f MY" $name $stack_x $stack_y]
-  set stack_y [expr {$stack_y + $stage_height}]
+  set stack_y [expr {$stack_y + $stage_height + $staging_gap}]
 }
 
 # -----------------------------------------------------------------------------

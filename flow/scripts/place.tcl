@@ -258,6 +258,148 @@ if {[llength [info procs band_pin]]} {
 }
 
 # -----------------------------------------------------------------------------
+# Channel repeaters
+# -----------------------------------------------------------------------------
+# A level whose settings name band_repeater_master has each net from a band
+# register on its north edge to one on its south edge repeated in every
+# channel between the partition instances, which stand in one column between
+# the two bands, with the repeaters held over the south register's x in
+# band_repeater_rows rows at the channel's middle. The net may pass one
+# single-input cell (the inverter that a QN-only scan flop needs), which is
+# held beside the north register. Left to repair, the passing bus ran the
+# die's height between its stages without a buffer, -623.8 ps at sign-off
+# (top-signoff-09), since the placer can put a cell over the partitions
+# nowhere.
+if {[info exists band_repeater_master] && [info exists band_count]} {
+  set repeater_master [[ord::get_db] findMaster $band_repeater_master]
+  if {$repeater_master eq "NULL"} {
+    puts "Error: no master $band_repeater_master"
+    exit 1
+  }
+  # Channels from north to south, between vertically adjacent partitions
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend columns [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set columns [lsort -integer -decreasing -index 0 $columns]
+  set channel_rows {}
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set upper_y0 [lindex $columns [expr {$i - 1}] 0]
+    set lower_y1 [lindex $columns $i 1]
+    if {$upper_y0 <= $lower_y1} {
+      puts "Error: the partition instances do not stand in one column"
+      exit 1
+    }
+    lappend channel_rows [expr {int((($upper_y0 + $lower_y1) / 2 - $core_y0) / $row_h) - $band_repeater_rows / 2}]
+  }
+  if {[llength $channel_rows] == 0} {
+    puts "Error: band_repeater_master is set, but there is no channel between partition instances"
+    exit 1
+  }
+  set band_x0 [tcl::mathfunc::min {*}[lmap c $columns {lindex $c 2}]]
+  set band_x1 [tcl::mathfunc::max {*}[lmap c $columns {lindex $c 3}]]
+  set core_mid [expr {[$core yMin] + [$core dy] / 2}]
+  array unset held_north
+  foreach inst $slot_insts {
+    if {[lindex [$inst getLocation] 1] > $core_mid} {
+      set held_north([$inst getId]) 1
+    }
+  }
+  set repeated 0
+  set skipped 0
+  set moved 0
+  foreach inst $slot_insts {
+    if {[info exists held_north([$inst getId])]} {
+      continue
+    }
+    set d_iterm [$inst findITerm D]
+    if {$d_iterm eq "NULL" || [$d_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$d_iterm getNet]
+    # The net's driver: a north band register, or a single-input cell fed by one.
+    set driver [$net getFirstOutput]
+    set source_ok 0
+    set between ""
+    if {$driver ne "NULL"} {
+      set cell [$driver getInst]
+      if {[info exists held_north([$cell getId])]} {
+        set source_ok 1
+      } else {
+        set inputs {}
+        foreach it [$cell getITerms] {
+          if {[$it isInputSignal]} {
+            lappend inputs $it
+          }
+        }
+        if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+          set upstream [[[lindex $inputs 0] getNet] getFirstOutput]
+          if {$upstream ne "NULL" && [info exists held_north([[$upstream getInst] getId])]} {
+            set source_ok 1
+            set between $cell
+            set north_reg [$upstream getInst]
+          }
+        }
+      }
+    }
+    if {!$source_ok} {
+      incr skipped
+      continue
+    }
+    set width [$repeater_master getWidth]
+    set x_reg [lindex [$inst getLocation] 0]
+    if {$between ne ""} {
+      # The single-input cell goes beside its north register, in the same row.
+      set reg_box [$north_reg getBBox]
+      set reg_row [expr {([$reg_box yMin] - $core_y0) / $row_h}]
+      set saved_x0 $band_x0
+      set saved_x1 $band_x1
+      set band_x0 [$core xMin]
+      set band_x1 [$core xMax]
+      set x [free_spot $reg_row [$reg_box xMax] [[$between getMaster] getWidth]]
+      set band_x0 $saved_x0
+      set band_x1 $saved_x1
+      if {$x eq ""} {
+        puts "Error: no room for [$between getName] beside [$north_reg getName]"
+        exit 1
+      }
+      hold_cell $between $reg_row $x
+      lappend slot_insts $between
+      incr moved
+    }
+    set feed $net
+    set k 0
+    foreach first_row $channel_rows {
+      set row [expr {$first_row + $repeated % $band_repeater_rows}]
+      set x [free_spot $row [expr {max($band_x0, min($x_reg, $band_x1 - $width))}] $width]
+      if {$x eq ""} {
+        puts "Error: no room for a repeater of [$net getName] in row $row"
+        exit 1
+      }
+      set name "band_rep_${repeated}_$k"
+      set buffer [odb::dbInst_create $block $repeater_master $name]
+      set out_net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $out_net
+      hold_cell $buffer $row $x
+      lappend slot_insts $buffer
+      set feed $out_net
+      incr k
+    }
+    $d_iterm disconnect
+    $d_iterm connect $feed
+    incr repeated
+  }
+  puts "place: $repeated band nets repeated in [llength $channel_rows] channels ($moved through a single-input cell held beside its north register), $skipped south band registers fed otherwise"
+  if {$repeated == 0} {
+    puts "Error: band_repeater_master is set, but no net was repeated"
+    exit 1
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # The scan enable tree is built by location below. Until then no repair may

@@ -53,6 +53,7 @@ set partition_channel 12.0
 set partition_east_band 5.4
 set staging_master    fakeram7_64x256
 set staging_west_gap  4.6
+set staging_gap       2.16
 set descriptor_master fakeram7_128x64
 set macro_halo        1.08
 
@@ -155,3 +156,9 @@ proc band_pin {name} {
   }
   return ""
 }
+
+# Each data net between the two stages gets one repeater in each of the three
+# channels between the partitions, as the plan has it (place.tcl, channel
+# repeaters): 1,024 nets, 3,072 repeaters in 8 rows at each channel's middle.
+set band_repeater_master BUFx4_ASAP7_75t_R
+set band_repeater_rows   8
