@@ -9,7 +9,7 @@
 # -----------------------------------------------------------------------------
 # Partition back-end keys
 # -----------------------------------------------------------------------------
-BACKEND_COMMON := $(addprefix $(FLOW_SCRIPTS)/,load_corners.tcl stage_report.tcl)
+BACKEND_COMMON := $(addprefix $(FLOW_SCRIPTS)/,load_corners.tcl stage_report.tcl padding.tcl)
 KLAYOUT        ?= klayout
 STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2stream.py)
 

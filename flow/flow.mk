@@ -77,7 +77,7 @@ PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(PART_CONFIG) \
 	$(PLATFORM_KEY) $(DONT_USE_CELLS) $(SCAN_SWAP))
 PART_FLOORPLAN_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(FLOW_ROOT)/flow/tsb_part/settings.tcl,$(PART_SYNTH_KEY))
-PART_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(PART_FLOORPLAN_KEY))
+PART_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl padding.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(PART_FLOORPLAN_KEY))
 
 PART_SYNTH_STAMP     := $(PART_DIR)/synth.$(PART_SYNTH_KEY).stamp
 PART_FLOORPLAN_STAMP := $(PART_DIR)/floorplan.$(PART_FLOORPLAN_KEY).stamp
@@ -213,7 +213,7 @@ TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(FLOW_R
 TOP_FLOORPLAN_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,link.tcl scan_swap.tcl load.tcl floorplan.tcl \
 	pins.tcl macros_top.tcl pdn.tcl) $(FLOW_ROOT)/flow/tsb_top/settings.tcl,\
 	$(TOP_SYNTH_KEY) $(PART_ABSTRACT_KEY) $(SCAN_SWAP))
-TOP_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl padding.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(TOP_FLOORPLAN_KEY))
 
 TOP_SYNTH_STAMP     := $(TOP_DIR)/synth.$(TOP_SYNTH_KEY).stamp
 TOP_FLOORPLAN_STAMP := $(TOP_DIR)/floorplan.$(TOP_FLOORPLAN_KEY).stamp

@@ -6,6 +6,7 @@
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 

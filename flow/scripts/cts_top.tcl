@@ -6,6 +6,7 @@
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
 
 # The clock nets' layers (CLOCK_LAYERS) and the layer whose resistance and
 # capacitance the tree is built with (CLOCK_WIRE_LAYER) come from the make

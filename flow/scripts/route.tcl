@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(LEVEL_DIR)/settings.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
 
 set step $::env(ROUTE_STEP)
 

@@ -76,6 +76,11 @@ set tap_distance      25
 # of its rows, where the router left most of its violations (part-grt-15);
 # at 0.60 the fence's cells spread over its whole area.
 set place_density     0.60
+# The crossbar's many-pin cells keep one empty site on each side in every
+# legalization (padding.tcl): abutted, they left 711 of the router's 779
+# violations in one strip of the west band (part-drt-11).
+set place_padding_masters {AO22x* AO221x* AO222x* OR4x* OR5x*}
+set place_padding_sites   1
 set min_routing_layer M2
 set max_routing_layer M5
 
