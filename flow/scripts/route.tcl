@@ -130,7 +130,11 @@ if {$step eq "global"} {
   # margin in GRT_HOLD_MARGIN (ps, default 10).
   set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
   puts "route: repair with $overflow overflows, hold margin $hold_margin ps"
-  global_route -start_incremental
+  # The router reroutes the changed nets whenever the repair asks for new
+  # parasitics, with the congestion setting of the last global_route call;
+  # started without -allow_congestion, the partition's hold repair stopped on
+  # GRT-0232 after 732 buffers (part-grt-26).
+  global_route -start_incremental -allow_congestion
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -verbose
