@@ -131,10 +131,16 @@ if {$step eq "global"} {
   set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 10}]
   puts "route: repair with $overflow overflows, hold margin $hold_margin ps"
   # The router reroutes the changed nets whenever the repair asks for new
-  # parasitics, with the congestion setting of the last global_route call;
-  # started without -allow_congestion, the partition's hold repair stopped on
-  # GRT-0232 after 732 buffers (part-grt-26).
-  global_route -start_incremental -allow_congestion
+  # parasitics, with the congestion settings of the last global_route call.
+  # Started without -allow_congestion, the partition's hold repair stopped on
+  # GRT-0232 after 732 buffers (part-grt-26). Started without
+  # -congestion_iterations, each of those reroutes ran the default fifty
+  # overflow iterations over the whole top, whose 75 overflows stay, and
+  # repair_design placed no repeater's worth of progress in 33 minutes
+  # (top-grt-17, seen in the router under makeRepeater). So the reroutes
+  # during the repair make no overflow iterations, and the closing reroute
+  # makes the level's.
+  global_route -start_incremental -allow_congestion -congestion_iterations 0
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -verbose
@@ -147,7 +153,8 @@ if {$step eq "global"} {
   # The router's total overflow after the incremental route, from its final
   # congestion table, which counts every net's demand in this session; a
   # missing table stops the stage.
-  tee -variable messages {global_route -end_incremental -allow_congestion -verbose}
+  tee -variable messages [list global_route -end_incremental -allow_congestion \
+    -congestion_iterations $grt_iterations -verbose]
   set overflow [table_total $messages]
   puts "route: global route after repair, overflow $overflow (router total, limit $grt_overflow_limit)"
   if {$overflow > $grt_overflow_limit} {

@@ -189,7 +189,7 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff run` of each, and every own check; each step runs even if one before it fails |
 | `make signoff-part`, `make signoff-top` | the whole `signoff run` of one level on its views, which writes its figures to `runs/signoff.csv`; the top's runs on four cores (`SIGNOFF_TOP_JOBS`) |
 | `make place-part`, `make place-top` | synthesis, scan-flop swap, floorplan, grid, global placement |
-| `make repair-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, global routing and the repair inside an incremental route after it, detailed routing, fill and GDS, and hand-off views |
+| `make cts-part`, `make grt-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, global routing with the repair inside an incremental route of the same session, detailed routing, fill and GDS, and hand-off views |
 | `make cts-views-part` | views of the partition's clock tree database, which the top's back end is timed against |
 | `make cts-top` ... `make views-top` | the same for the top |
 | `make model` | the two Murphi models (outside CI, about 3 minutes) |
