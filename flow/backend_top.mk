@@ -43,9 +43,13 @@ TOP_DRT_END_ITER       := 11
 # the 11 overflows of top-grt-15 left the routed top at -623.8 ps setup and
 # -249.5 ps hold (top-signoff-09). Its hold margin is TOP_GRT_HOLD_MARGIN ps.
 TOP_GRT_HOLD_MARGIN := 10
+# The repair inside the incremental route reroutes on the router's whole grid
+# for every repeater, which the top's grid made too slow to end (top-grt-17,
+# top-grt-18), so the top repairs on placement estimates and is routed after.
+TOP_GRT_REPAIR_PARASITICS := placement
 
 TOP_GRT_KEY    := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_CTS_KEY) \
-	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_HOLD_MARGIN))
+	$(TOP_GRT_ADJUSTMENTS) $(TOP_GRT_ITERATIONS) $(TOP_GRT_OVERFLOW_LIMIT) $(TOP_GRT_HOLD_MARGIN) $(TOP_GRT_REPAIR_PARASITICS))
 TOP_ROUTE_KEY  := $(call content_key,$(FLOW_SCRIPTS)/route.tcl,$(TOP_GRT_KEY) $(TOP_DRT_END_ITER))
 TOP_FINISH_KEY := $(call content_key,$(FLOW_SCRIPTS)/finish.tcl $(STREAM_UTILS),$(TOP_ROUTE_KEY) $(PART_FINISH_KEY))
 TOP_FINAL_VIEWS_KEY := $(call content_key,$(FLOW_SCRIPTS)/views_top.tcl $(FLOW_SCRIPTS)/load.tcl,\
@@ -118,7 +122,8 @@ $(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
 	$(top_backend_list)
 	$(call top_stage,route.tcl,4_cts.odb,5_1_global_route.odb,ROUTE_STEP=global \
 		GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN))
+		GRT_OVERFLOW_LIMIT=$(TOP_GRT_OVERFLOW_LIMIT) GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
+		GRT_REPAIR_PARASITICS=$(TOP_GRT_REPAIR_PARASITICS))
 	test -s $(TOP_DIR)/5_1_global_route.odb
 	touch $@
 

@@ -141,6 +141,22 @@ if {$step eq "global"} {
   # during the repair make no overflow iterations, and the closing reroute
   # makes the level's.
   global_route -start_incremental -allow_congestion -congestion_iterations 0
+  # Even without overflow iterations each reroute walks the router's whole
+  # grid, once for every repeater that repair_design places; on the top's
+  # grid, eleven times the partition's, it showed no progress line in over
+  # five minutes (top-grt-18, stopped; the router under makeRepeater
+  # again), where the partition's took seconds. A
+  # level may therefore repair on placement estimates (GRT_REPAIR_PARASITICS
+  # placement): the changed nets are still routed against every net's
+  # demand at the end, and the figures after it are on the routes.
+  set repair_parasitics [expr {[info exists ::env(GRT_REPAIR_PARASITICS)] ? $::env(GRT_REPAIR_PARASITICS) : "global_routing"}]
+  if {$repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$repair_parasitics ne "global_routing"} {
+    puts "Error: GRT_REPAIR_PARASITICS is $repair_parasitics, not placement or global_routing"
+    exit 1
+  }
+  puts "route: repair on $repair_parasitics parasitics"
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -verbose
