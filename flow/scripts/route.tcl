@@ -157,9 +157,17 @@ if {$step eq "global"} {
     exit 1
   }
   puts "route: repair on $repair_parasitics parasitics"
+  # On placement estimates the nets that the repair makes have no route
+  # until the closing reroute, and removing a buffer merges two nets there:
+  # setup repair stopped on GRT-0013 (a net not in the router when merged,
+  # top-grt-19), so buffers are not removed in that mode.
+  set setup_options {}
+  if {$repair_parasitics eq "placement"} {
+    lappend setup_options -skip_buffer_removal
+  }
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 {*}$setup_options -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
   detailed_placement
