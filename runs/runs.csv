@@ -165,3 +165,20 @@ part-drt-11,2026-12-26 16:35,6a56b1c,tsb_part,detailed route,-85.9,-4275.5,-18.6
 part-finish-11,2026-12-26 16:39,6a56b1c,tsb_part,finish and views,-110.7,-5782.5,-19.8,,779,3945.4,30122,40.9,route of part-drt-11 filled and streamed; views SS TT FF one corner a session; flow extraction SS hold -10.6 ps
 part-signoff-09,2026-12-26 16:48,6a56b1c,tsb_part,sign-off,-110.7,,-19.8,,71,3945.4,30122,40.9,whole run on 8 cores in 8 min 39 s on the layout of part-drt-11; SIGNOFF OPEN 19 passed (lock N/A from the second checkout); 779 router violations; 60 LVS shorts; 71 DRC markers in 36 windows; setup -110.7 SS and TT met; hold -10.6 SS / -19.8 FF with 20 endpoints at FF (676 before); port skew 56.6 ps; clock-pin slew 65.9 ps 1 pin; slew 65 pins; IR 0.537/0.519%; 74.7 mW; scan-sim-part PASS
 clock-slew-13,2026-12-26 16:50,6a56b1c,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-09; 67 pins over 60 ps typical (42 findings); worst 143.5 ps at clkbuf_0_gclk/A
+part-grt-25,2026-12-26 17:59,432d8cf,tsb_part,global route (stopped),-117.0,-2518.8,-76.3,0,,3616.3,25657,37.5,"repair inside the first route's session on the placement of part-place-05; stopped in hold repair after 590 iterations when the placement stage changed (padding, channel repeaters); before repair as part-grt-24"
+top-grt-16,2026-12-26 18:08,432d8cf,tsb_top,global route (stopped),-472.6,-280084.9,-165.0,11,,8235.1,59829,12.8,tree of top-cts-15; repair inside the first route's session started with 11 overflows; stopped in repair_design when the top's placement changed
+part-place-06,2026-12-26 18:01,480997c,tsb_part,place,121.3,0.0,13.8,,,,21347,33.2,one site of padding each side of 27 many-pin masters (AO22 AO221 AO222 OR4 OR5); west band fence 46% full; legalization moved cells by up to 13.1 um; 2.4 min on 8 threads
+part-cts-07,2026-12-26 18:03,480997c,tsb_part,cts,12.1,0.0,6.4,,,3616.3,25657,37.5,3286 hold buffers; FF hold -1.4 ps; the figures of part-cts-06
+part-grt-26,2026-12-26 18:11,480997c,tsb_part,global route (failed),-91.6,-1758.2,-55.7,0,,,,,"[ERROR GRT-0232] after 732 hold buffers: the incremental route was started without -allow_congestion, which the router applies to every reroute during the repair"
+top-place-13,2026-12-26 18:08,480997c,tsb_top,place,-84.6,-11316.0,11.8,,,,51348,11.2,1024 passing bus nets repeated in the 3 channels (3072 BUFx4; 1024 inverters held beside the first-stage registers; out_valid left to repair); staging macros 2.16 um apart; func setup -84.6 ps (u_err_queue); flow -252.1 ps; 6.4 min on 5 threads
+top-cts-16,2026-12-26 18:23,480997c,tsb_top,cts,-180.6,-63808.2,-9.3,,,8450.6,61909,13.2,flow constraints: worst scan_en to a passing bus clock gate (sign-off holds scan_en); FF setup +30.0 ps; hold -5.0 SS / -9.3 FF; 21 + 2 clock gates moved; 14.9 min on 5 threads
+part-grt-27,2026-12-26 18:44,a4fbe9e,tsb_part,global route,-226.8,-3035.5,-31.2,22,,3902.5,29515,40.5,"repair inside the first route's session (demand 534161 before, 565675 after); before repair -91.6 ps SS, hold -46.6 / -55.7; hold repair 3480 iterations to -4.4 ps on its estimate (RSZ-0064); after the closing reroute -226.8 ps at lsu_urgent[2] and hold -31.2 SS / -30.8 FF; 19.4 min on 8 threads"
+part-grt-28,2026-12-26 19:16,a4fbe9e,tsb_part,global route (variant),-148.3,-20877.9,-180.3,21,,3913.2,29559,40.6,"scratch: hold repair with a 30 ps setup margin and a second repair round (slew, setup) after the closing reroute; the second reroute took hold to -180.3 SS / -167.8 FF; not taken"
+top-grt-17,2026-12-26 19:11,a4fbe9e,tsb_top,global route (stopped),-558.1,-305016.9,-130.8,75,,,,,tree of top-cts-16; 75 overflows (router total 421); repair_design printed no progress line in 33 minutes: each reroute ran fifty overflow iterations over the whole top (stack sample under makeRepeater); stopped
+top-grt-18,2026-12-26 19:32,5c15fb4,tsb_top,global route (stopped),-558.1,-305016.9,-130.8,75,,,,,no overflow iterations in the repair's reroutes; repair_design still showed no progress line in over five minutes (router's whole-grid update under makeRepeater); stopped
+top-grt-19,2026-12-26 19:47,b8fe9b2,tsb_top,global route (failed),-558.1,-305016.9,-130.8,75,,,,,repair on placement estimates; setup repair stopped on [ERROR GRT-0013] (a net made by the repair not in the router when a buffer removal merged it) after 503 iterations
+top-grt-20,2026-12-26 20:34,464e7f6,tsb_top,global route,-540.2,-267415.5,-119.4,478,,8874.1,67560,13.8,"repair on placement estimates inside the first route's session, without buffer removal: 680 setup endpoints (RSZ-0062), 5586 hold buffers (RSZ-0064); closing reroute overflow 478; worst u_desc_table macro (clocked at 861.7 ps against 732.3 at the capture register) through the address generator; SS hold -55.1 ps; 31.7 min on 5 threads"
+part-drt-12,2026-12-26 20:20,a4fbe9e,tsb_part,detailed route,-226.8,-3035.5,-31.2,22,185,3902.5,29515,40.5,twenty passes on 10 threads in 94 min at up to 14.4 GB (25869 ... 199 / 185); 165 of 185 in the strip x 19-26 um y 32-96 um; 34 shorts; the session ended on a Tcl error after write_db (route.tcl edited during the run); stamp of a4fbe9e set by hand
+part-finish-12,2026-12-26 20:28,a4fbe9e,tsb_part,finish and views,-180.2,-5532.5,-22.2,,185,3902.5,29515,40.5,route of part-drt-12 filled and streamed from a worktree of a4fbe9e; views SS TT FF one corner a session; flow extraction FF hold -19.7 ps
+part-signoff-10,2026-12-26 20:36,a4fbe9e,tsb_part,sign-off,-180.2,,-19.7,,19,3902.5,29515,40.5,"whole run on 8 cores in 8 min 21 s; SIGNOFF OPEN 20 passed; 185 router violations, 18 of 22 rule items; 19 LVS shorts; 19 DRC markers in 36 windows; slew 196 pins; port skew 60.4 ps; drop 0.503 / 0.519%"
+clock-slew-15,2026-12-26 20:40,a4fbe9e,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-10; 59 pins over 60 ps typical (42 findings); worst 224.0 ps at clkbuf_leaf_33_gclk_regs/A

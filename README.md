@@ -12,7 +12,7 @@ levels, the partition `tsb_part` (four banks, their crossbar columns and
 load-store ports, placed four times) and the top `tsb_top`, with 69 SRAMs in
 all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
-![tsb_part repaired after global routing, routed in twenty passes and filled (part-drt-11)](runs/img/tsb_part_route.png)
+![tsb_part repaired inside its first global route's session, routed in twenty passes and filled (part-drt-12)](runs/img/tsb_part_route.png)
 
 ![tsb_top on the taller partition, routed in twelve passes and filled, with the partition of part-drt-10 (top-drt-08, top-finish-08)](runs/img/tsb_top_route.png)
 
@@ -27,42 +27,38 @@ and branch coverage is measured in CI.
 The partition has a 40 um band between its macro blocks, the only
 horizontal path past the macros, whose M2 and M4 are blocked. Its core is
 122.0 x 126.4 um (31.3% at the floorplan) and its outline 124.2 x 128.5 um;
-its global route has no overflow (part-grt-24). Its timing is now repaired
-after global routing by a stage of its own, `grt_repair.tcl`, which reads
-the global route's database and repairs inside an incremental route of the
-changed nets only, so that the clock nets keep their first routes
-(part-repair-02): setup went from -117.0 to -85.9 ps SS and hold from
--42.9 / -76.3 ps to -3.2 / -18.6 ps SS / FF at global route, with 2,907
-hold buffers. A whole second route after repair had lost that hold
-(part-grt-23), and so did a repair of the routed layout followed by a whole
-new route (eco-04); a repair of the routed layout with only the changed
-nets rerouted broke the detailed router's first pass (eco-03). The
-incremental route does not count the kept nets' demand, so the detailed
-router then met more conflicts: it left 779 violations after twenty passes
-(200 before), 767 of them in the west band at x 0 to 40 um, where the
-crossbar's cells stand densest (part-drt-11). The partition's whole
-`signoff run` ends SIGNOFF OPEN with 19 checks passed (part-signoff-09):
-hold -10.6 ps SS and -19.8 ps FF at 20 endpoints (-64.3 ps at 676 before),
-setup -110.7 ps SS (-127.5 ps) and met at TT, slew at 65 pins (106), a
-static drop of 0.537% against 0.5%, port skew 56.6 ps against 47.15 and
-clock-pin slew 65.9 ps at one pin; and from the layout 779 routing
-violations, 60 LVS shorts and 71 DRC markers in the sampled windows, nearly
-all in the west band.
+its first global route has no overflow (part-grt-27). The repair after
+global routing now runs inside an incremental route in the same session
+as the first route, so that the repaired nets are routed against every
+net's demand, and the crossbar's many-pin cells (AO22, AO221, AO222, OR4,
+OR5) keep one empty site on each side. The detailed router then left 185
+violations after twenty passes, against 779 when the repair's nets had
+been routed in a stage of their own without the other nets' demand
+(part-drt-11), in 94 minutes against 161 (part-drt-12); 165 of them still
+lie in one strip of the west band at x 19 to 26 um, where the crossbar's
+cells stand. The partition's whole `signoff run` ends SIGNOFF OPEN with 20
+checks passed (part-signoff-10): 19 LVS shorts (60), 19 DRC markers in the
+sampled windows (71), a static drop of 0.503% / 0.519% against 0.5%, hold
+-7.0 ps SS and -19.7 ps FF at 40 endpoints, but setup -180.2 ps SS (-110.7
+ps) and slew at 196 pins (65): the closing reroute lengthened some nets
+after the repair had run, the worst the `lsu_urgent[2]` output behind an
+INVx1 (0.98 ns of slew), and no repair runs after it.
 
-The top on the taller partition (230.3 x 592.4 um) is routed and has a GDS
-and views (top-drt-08, top-finish-08), without any repair after its tree:
-its global route leaves 11 overflows north-east of the staging stack, on
-broadcast wires, so the stage skips its repair (top-grt-15). The router
-leaves the same 3 violations at the stacked staging macros as on the
-earlier outline. Its whole `signoff run` (top-signoff-09, with the
-partition of part-signoff-08) ends SIGNOFF FAIL with 21 checks passed: the
-LVS short of the earlier partition is gone, so its pending row had to go,
-and one DRC marker in u_part1's west band had no row; both rows are now
-mended. Setup is -623.8 ps SS, on the passing bus between its north and
-south stages (the die's height of wire, unbuffered); hold -187.9 ps SS and -249.5 ps
-FF; port skew 269.4 ps at the north band's stage-1 registers; 2,801 slew
-misses; static drop 7.46% / 7.02%. Flat timing (flat-timing-07) agrees,
-and adds -340.9 ps setup and -123.2 ps hold across the boundary.
+The top now has the passing bus repeaters of the plan: every data net
+between the north and south stages has one BUFx4 in each of the three
+channels between the partitions (3,072 in all, top-place-13), and the
+staging macros stand 2.16 um apart. Its global route is repaired inside
+the same kind of incremental route, on placement estimates: on global-route
+parasitics each repeater that the repair placed made the router update its
+whole grid, and the stage did not progress (top-grt-17, top-grt-18). After
+the repair (top-grt-20) setup is -540.2 ps SS on the flow's constraints,
+from the descriptor macro, clocked 130 ps after the capture registers,
+through the address generator, and hold -55.1 ps SS and -119.4 ps FF after
+5,586 hold buffers; the closing reroute leaves 478 overflows. The top's
+detailed route, finish and sign-off on this flow were still running at
+this commit; the routed top's figures below come from the earlier flow
+(top-drt-08, top-finish-08, top-signoff-09), without the repeaters and
+without any repair after the tree.
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
@@ -70,14 +66,15 @@ report or a failing test in its commit message.
 
 The figures below come from the runs that each row names; the commit column
 of `runs/runs.csv` gives the flow each run used. The partition's figures
-come from the flow files of commit 6a56b1c for the repair stage and the
-stages after it (part-repair-02, part-drt-11, part-signoff-09) and of
-commit 075b30b before it (part-place-05, part-cts-06, part-grt-24). The
-top's figures come from the flow files of commit 075b30b, run at commit
-4797871, with the partition of part-drt-10 (top-place-12, top-cts-15 to
-top-finish-08, top-signoff-09, flat-timing-07, clock-slew-14); the
-committed flow now builds the top's GDS and views on the repaired
-partition, which no top run has used yet. Those marked CI were made by
+come from the flow files of commit 480997c for placement and tree
+(part-place-06, part-cts-07) and of commit a4fbe9e for global and detailed
+routing, finish and sign-off (part-grt-27, part-drt-12, part-finish-12,
+part-signoff-10, clock-slew-15). The top's placement and tree come from the
+flow files of 480997c (top-place-13, top-cts-16) and its global route from
+those of 464e7f6 (top-grt-20); its routed figures come from the flow files
+of commit 075b30b, run at commit 4797871, with the partition of part-drt-10
+(top-drt-08, top-finish-08, top-signoff-09, flat-timing-07,
+clock-slew-14). Those marked CI were made by
 `.ci/run` on a clean clone of commit 34c5915 with an empty HOME (16 passed, 0 failed; the commit after it changes this README only).
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they are
@@ -91,23 +88,23 @@ estimates until the layout is extracted.
 | bench runs | all pass | 12 of 12 | CI |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
 | line and branch coverage | at least 90% | 100.0% lines (387/387), 99.2% branches (123/124) | coverage, CI |
-| partition WNS at placement | within -47 ps | +121.6 ps, TNS 0 | part-place-05, CI |
-| top WNS at placement | within -47 ps | -318.2 ps, TNS -38,730.8 ps (func mode -65.9 ps) | top-place-12, open |
-| partition utilization at floorplan | 46% to start | 31.3% (outline sized for routing) | part-place-05, CI; part-grt-23 |
-| partition outline | near-square, up to 1:1.2 | 124.2 x 128.5 um (1.035) | part-place-05, CI |
-| top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12 |
+| partition WNS at placement | within -47 ps | +121.3 ps, TNS 0 | part-place-06, CI |
+| top WNS at placement | within -47 ps | func mode -84.6 ps, TNS -11,316.0 ps (flow constraints -252.1 ps), with the passing bus repeated in the channels | top-place-13, open |
+| partition utilization at floorplan | 46% to start | 31.3% (outline sized for routing) | part-place-06, CI; part-grt-23 |
+| partition outline | near-square, up to 1:1.2 | 124.2 x 128.5 um (1.035) | part-place-06, CI |
+| top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12, top-place-13 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
 | SLVT share | at most 35% | 16.5% partition, 6.9% top | CI; top-place-10 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
-| partition setup and hold after the clock tree | met at SS and FF | SS +12.1 ps; hold +6.4 ps SS, -1.4 ps FF; 3,286 hold buffers | part-cts-06, open |
-| partition global route | no overflow | none after 30 iterations (1,675 with the 27.8 um band, part-grt-16); repaired inside an incremental route: setup -85.9 ps SS, hold -3.2 ps SS and -18.6 ps FF, 2,907 hold buffers (part-repair-02) | part-grt-24, part-repair-02 |
-| partition detailed route | clean | 779 router violations after twenty passes, 767 of them in the west band at x 0 to 40 um; 100 shorts (200 and 21 without the repair, part-drt-10) | part-drt-11, open |
-| partition extracted timing | met at SS and FF | SS setup -110.7 ps, TT met, FF met; hold -10.6 ps SS, -19.8 ps FF (20 endpoints); port skew 56.6 ps against 47.15; clock-pin slew 65.9 ps at 1 pin (TT) | part-signoff-09, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 19 checks pass, every miss is in `signoff/pending`: routing (779 violations), DRC (71 in the sampled windows), 60 LVS shorts, slack, clocks, slew at 65 pins and IR drop 0.537% | part-signoff-09, open |
-| partition power and static IR drop | per limits | 74.7 mW; 0.537% VDD, 0.519% VSS against 0.5% | part-signoff-09, open |
-| top clock tree | met at SS and FF | SS -145.1 ps, hold +2.1 ps SS, -7.4 ps FF, 14 clock gates moved to near taps (top-cts-15) | top-cts-15, open |
-| top global route | no overflow | 11 overflows north-east of the staging stack, so no repair: SS setup -472.6 ps, FF hold -165.0 ps on the flow's constraints | top-grt-15, open |
+| partition setup and hold after the clock tree | met at SS and FF | SS +12.1 ps; hold +6.4 ps SS, -1.4 ps FF; 3,286 hold buffers | part-cts-07, open |
+| partition global route | no overflow | none after 30 iterations (1,675 with the 27.8 um band, part-grt-16); repaired inside an incremental route of the same session: 22 overflows after it, setup -226.8 ps SS, hold -31.2 ps SS and -30.8 ps FF on the routes | part-grt-27, open |
+| partition detailed route | clean | 185 router violations after twenty passes, 165 of them in a strip of the west band at x 19 to 26 um; 34 shorts (779 and 100 in part-drt-11) | part-drt-12, open |
+| partition extracted timing | met at SS and FF | SS setup -180.2 ps (166 endpoints), -159.8 ps at the lsu_urgent[2] output; hold -7.0 ps SS, -19.7 ps FF (40 endpoints); port skew 60.4 ps against 47.15; clock-pin slew 62.0 ps at 1 pin (TT) | part-signoff-10, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS written; SIGNOFF OPEN: 20 checks pass, every miss is in `signoff/pending`: routing (185 violations), DRC (19 in the sampled windows), 19 LVS shorts, slack, clocks, slew at 196 pins and IR drop 0.519% | part-signoff-10, open |
+| partition power and static IR drop | per limits | 74.7 mW; 0.503% VDD, 0.519% VSS against 0.5% | part-signoff-10, open |
+| top clock tree | met at SS and FF | flow constraints SS -180.6 ps (scan_en to a clock gate, which sign-off holds constant), FF +30.0 ps; hold -5.0 ps SS, -9.3 ps FF; 23 clock gates moved to near taps | top-cts-16, open |
+| top global route | no overflow | 75 overflows after ten iterations; repaired inside an incremental route on placement estimates, 478 overflows after it; SS setup -540.2 ps (descriptor macro to the address generator), hold -55.1 ps SS, -119.4 ps FF on the routes | top-grt-20, open |
 | top detailed route | clean | 3 router violations after twelve passes, at the lower pins of the stacked staging macros, as on the earlier outline | top-drt-08, open |
 | top extracted timing | met at SS and FF | SS setup -623.8 ps, TT -356.1 ps, FF -195.1 ps; hold -187.9 ps SS, -249.5 ps FF; 2,801 slew misses; port skew 269.4 ps against 47.15; clock-pin slew 191.7 ps against 60 at 7 pins; no repair after the tree | top-signoff-09, open |
 | top static IR drop | 1.5% | 7.46% VDD and 7.02% VSS, at the single feed node of u_part1 and u_part3 | top-signoff-09, open |
@@ -118,57 +115,59 @@ Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-11) and on the top on the taller partition
-(top-drt-08, top-finish-08), the partition's global route without
-overflow (part-grt-24) and its repair after it (part-repair-02), the whole
-`signoff run` of the partition (part-signoff-09) and of the top
-(top-signoff-09), and the project's own checks: four-state reset
-simulation, scan shift through all 44 chains, floorplan and
-withdrawn-macro checks, coverage, flat timing across the hierarchy and
-clock-pin slew, each shown failing on a bad input in CI.
+partition (part-drt-12, part-finish-12) and on the top (top-drt-08,
+top-finish-08 on the earlier flow), the partition's global route without
+overflow and its repair inside the same session (part-grt-27), the
+passing bus repeaters in the channels (top-place-13), the whole `signoff
+run` of the partition (part-signoff-10) and of the top (top-signoff-09),
+and the project's own checks: four-state reset simulation, scan shift
+through all 44 chains, floorplan and withdrawn-macro checks, coverage,
+flat timing across the hierarchy and clock-pin slew, each shown failing on
+a bad input in CI.
 
 Open:
 
-- the partition's routing: 779 router violations after twenty passes, 767
-  of them in the west band at x 0 to 40 um (part-drt-11), and by sign-off's
-  count 21 of 25 routing rule items, 60 LVS shorts and 71 DRC markers in
-  the windows that the deck ran on (part-signoff-09). The repair's nets
-  were routed incrementally without the other nets' demand
-  (part-repair-02); repairing in the same session as the first global
-  route, and spreading the crossbar's cells in the west band, are next;
-- the partition's timing, slew and clock-pin slew (part-signoff-09): SS
-  setup -110.7 ps at 161 endpoints, hold -19.8 ps FF at 20, port skew 56.6
-  ps, slew at 65 pins, one clock pin at 65.9 ps, and 67 clock tree pins
-  over 60 ps by the project's own check, worst 143.5 ps at the clock root
-  (clock-slew-13);
-- the partition's static drop of 0.537% against 0.5% (part-signoff-09);
-- the top's repair: its global route leaves 11 overflows in three cells
-  north-east of the staging stack, on broadcast wires, so `route.tcl`
-  skips its repair (top-grt-15), and the routed top carries the tree's
-  timing unrepaired (top-signoff-09: setup -623.8 ps SS, hold -249.5 ps
-  FF, port skew 269.4 ps, 2,801 slew misses). The partition's repair stage
-  (`grt_repair.tcl`) allows overflow in its incremental route and would
-  serve the top too; on the earlier outline the top's repair after global
-  routing took 65 minutes for setup and mended hold at about 30 endpoints a
-  minute (top-grt-13);
-- the top's own layout issues (top-signoff-09): 3 router violations at the
-  lower pins of the stacked staging macros, which need a gap in the stack,
-  and a static drop of 7.46% / 7.02% against 1.5%, set by the one node at
-  which each partition's whole current enters the top's grid (49 to 52 mV)
-  and by the east band's rows;
-- the top on the repaired partition: the committed flow rebuilds the top's
-  finish, views and sign-off on it, which was not run;
+- the partition's routing: 185 router violations after twenty passes, 165
+  of them in one strip of the west band at x 19 to 26 um where the
+  crossbar's many-pin cells stand (part-drt-12), and by sign-off's count
+  18 of 22 routing rule items, 19 LVS shorts and 19 DRC markers in the
+  windows that the deck ran on (part-signoff-10). Two sites of padding or
+  a lower density in that strip were not tried;
+- the partition's timing, slew and clock-pin slew (part-signoff-10): SS
+  setup -180.2 ps at 166 endpoints and -159.8 ps at the `lsu_urgent[2]`
+  output, hold -19.7 ps FF at 40, port skew 60.4 ps, slew at 196 pins, one
+  clock pin at 62.0 ps, and 59 clock tree pins over 60 ps by the project's
+  own check, worst 224.0 ps at a leaf buffer (clock-slew-15). The closing
+  reroute after the repair lengthens nets that nothing repairs again; a
+  second repair round after it took hold to -180 ps, since its reroute
+  moved clock nets (part-grt-28), so a repair that keeps the clock nets'
+  routes is next;
+- the partition's static drop of 0.503% / 0.519% against 0.5%
+  (part-signoff-10);
+- the partition's stages after global routing in the committed flow:
+  part-drt-12 used `route.tcl` of commit a4fbe9e; the later commits change
+  only its global-route branch (no overflow iterations during the repair,
+  the level's thirty in the closing reroute where a4fbe9e's took the
+  router's default of fifty, and the options of a repair on placement
+  estimates, which the partition does not use), so a build from the
+  committed flow routes the partition again, which was not run;
+- the top's timing: after its repair the worst setup path runs from the
+  descriptor macro, clocked 130 ps after the capture registers, through the
+  address generator (-540.2 ps at global route, top-grt-20); on the earlier
+  flow the routed top had -623.8 ps SS setup on the then unrepeated passing
+  bus, -249.5 ps FF hold, port skew 269.4 ps at the north band's stage-1
+  registers and 2,801 slew misses (top-signoff-09). The repair reads
+  placement estimates, since on global-route parasitics it did not
+  progress (top-grt-17, top-grt-18);
+- the top's static drop of 7.46% / 7.02% against 1.5% (top-signoff-09),
+  set by the one node at which each partition's whole current enters the
+  top's grid (49 to 52 mV) and by the east band's rows;
+- the top's layout on this flow: detailed route, finish, views and
+  sign-off of top-grt-20;
 - the levels check of the top, which needs the partition's run to say PASS;
 - `make signoff` from a clean checkout with an empty build folder, which was
   not run; every whole run so far reused flow stages from the build folder
-  by their content key, and the partition's repair, whose detailed route
-  took about 2.5 hours on 10 threads, makes it longer than one session;
-- flat timing and clock-pin slew, which run on the routed levels and fail
-  (flat-timing-07, clock-slew-14). Flat timing counts 90 drivers as
-  unannotated; on the earlier outline 86 were 78 sequencer inputs that no
-  packet reads and 8 descriptor macro outputs (rd_out[63:56]), none of
-  which drives a load (flat-timing-06); the check still counts them as
-  misses;
+  by their content key;
 - the repair of a routed layout: `eco.tcl` is not part of the flow, since
   neither an incremental reroute (eco-03) nor a whole new route (eco-04)
   kept its repair.
