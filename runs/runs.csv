@@ -182,3 +182,8 @@ part-drt-12,2026-12-26 20:20,a4fbe9e,tsb_part,detailed route,-226.8,-3035.5,-31.
 part-finish-12,2026-12-26 20:28,a4fbe9e,tsb_part,finish and views,-180.2,-5532.5,-22.2,,185,3902.5,29515,40.5,route of part-drt-12 filled and streamed from a worktree of a4fbe9e; views SS TT FF one corner a session; flow extraction FF hold -19.7 ps
 part-signoff-10,2026-12-26 20:36,a4fbe9e,tsb_part,sign-off,-180.2,,-19.7,,19,3902.5,29515,40.5,"whole run on 8 cores in 8 min 21 s; SIGNOFF OPEN 20 passed; 185 router violations, 18 of 22 rule items; 19 LVS shorts; 19 DRC markers in 36 windows; slew 196 pins; port skew 60.4 ps; drop 0.503 / 0.519%"
 clock-slew-15,2026-12-26 20:40,a4fbe9e,tsb_part,clock slew (routed),,,,,,,,,own check make clock-slew-part on part-signoff-10; 59 pins over 60 ps typical (42 findings); worst 224.0 ps at clkbuf_leaf_33_gclk_regs/A
+top-drt-09,2026-12-26 21:26,464e7f6,tsb_top,detailed route,-540.2,-267415.5,-119.4,478,0,8874.1,67560,13.8,"on top-grt-20 and the partition of part-finish-12 (its keys of a4fbe9e named on make's command line); 14 threads, alone, 49.6 min at 43.0 GB; 37323 / 9572 / 8684 / 471 / 109 / 8 / 4 / 4 / 0, clean after nine passes; the staging stack's gap took away the 3 markers of top-drt-08"
+top-finish-09,2026-12-26 21:38,464e7f6,tsb_top,finish and views,-658.8,-439766.2,-145.7,,0,8874.1,67560,13.8,"route of top-drt-09 filled and merged with the GDS of part-finish-12; views SS TT FF one corner a session; flow extraction: broadcast to u_part3 -658.8 ps (BUFx6f, 116 fF, 2.03 ns at the pin), descriptor macro -646.9 ps, passing bus -645.8 ps (repeater segments 260 to 415 ps); SS hold -113.9 ps; 11.7 min on 8 threads"
+flat-timing-08,2026-12-26 22:12,464e7f6,both,flat timing (routed),-893.2,-708008.2,-168.0,,,,,,"own check on part-signoff-10 and top-signoff-10; 70 findings; worst setup -893.2 ps SS across the boundary (bc_lane_row into u_part3), -457.9 ps FF; hold -140.9 ps SS and -168.0 ps FF across the boundary (bc_lane_sel into u_part2, 3489 endpoints at FF); 92 unannotated drivers; 2.8 min"
+clock-slew-16,2026-12-26 22:16,464e7f6,both,clock slew (routed),,,,,,,,,own check make clock-slew on part-signoff-10 and top-signoff-10; 356 pins over 60 ps typical (48 findings); worst 624.3 ps at u_part1/clkbuf_0_gclk/A
+top-signoff-10,2026-12-26 22:41,464e7f6,tsb_top,sign-off (partial),-646.9,,-140.9,,,8874.1,67560,13.8,"--only parasitics,corners,slack,clocks,electrical on 6 cores in 62 min at 6.3 GB on the layout of top-finish-09; no sign-off; setup -646.9 SS / -407.9 TT / -310.3 FF (descriptor macro to ag_bank); hold -113.9 SS / -140.9 FF (2075 endpoints); slew 2970 pins; port skew 148.2 ps; clock-pin slew 270.4 ps at 21 pins; with --only lvs (PASS, 9 min, 16.0 GB) and --only routing (no violation, failed only on the stale pending row, 42 min, 15.8 GB)"

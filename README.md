@@ -14,7 +14,7 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 ![tsb_part repaired inside its first global route's session, routed in twenty passes and filled (part-drt-12)](runs/img/tsb_part_route.png)
 
-![tsb_top on the taller partition, routed in twelve passes and filled, with the partition of part-drt-10 (top-drt-08, top-finish-08)](runs/img/tsb_top_route.png)
+![tsb_top with the passing bus repeated in the channels, routed clean in nine passes and filled, with the partition of part-drt-12 (top-drt-09, top-finish-09)](runs/img/tsb_top_route.png)
 
 ![tsb_top placed on the partition of 124.2 x 128.5 um (top-place-12)](runs/img/tsb_top_place.png)
 
@@ -54,11 +54,21 @@ whole grid, and the stage did not progress (top-grt-17, top-grt-18). After
 the repair (top-grt-20) setup is -540.2 ps SS on the flow's constraints,
 from the descriptor macro, clocked 130 ps after the capture registers,
 through the address generator, and hold -55.1 ps SS and -119.4 ps FF after
-5,586 hold buffers; the closing reroute leaves 478 overflows. The top's
-detailed route, finish and sign-off on this flow were still running at
-this commit; the routed top's figures below come from the earlier flow
-(top-drt-08, top-finish-08, top-signoff-09), without the repeaters and
-without any repair after the tree.
+5,586 hold buffers; the closing reroute leaves 478 overflows. The
+router then finished clean after nine passes (top-drt-09): the gap in the
+staging stack took away the three violations at the stacked macros. The
+routed top misses timing by about 650 ps at the slow corner on three kinds
+of path, all of which the placement estimates made look short: the
+broadcast to the partitions (a BUFx6f over three partition pins, 2.0 ns
+of slew), the descriptor macro through the address generator, and the
+passing bus, whose repeater segments take 260 to 415 ps each while the
+routed tree clocks its first stage 200 ps after its second
+(top-finish-09). `signoff run` with `--only` on this layout (no sign-off;
+a whole run did not fit in the session, top-signoff-10) finds no routing
+violation, passes lvs, and reads setup -646.9 ps SS, hold -140.9 ps FF at
+2,075 endpoints and 2,970 slew misses; flat timing across the hierarchy
+finds -893.2 ps on a broadcast lane row into `u_part3` and -168.0 ps of hold into `u_part2`
+(flat-timing-08).
 
 RTL freeze is declared at commit 50de773, the last change to `rtl/`. From it
 on, CI runs the coverage check, and an RTL change needs its reason from a
@@ -69,12 +79,12 @@ of `runs/runs.csv` gives the flow each run used. The partition's figures
 come from the flow files of commit 480997c for placement and tree
 (part-place-06, part-cts-07) and of commit a4fbe9e for global and detailed
 routing, finish and sign-off (part-grt-27, part-drt-12, part-finish-12,
-part-signoff-10, clock-slew-15). The top's placement and tree come from the
-flow files of 480997c (top-place-13, top-cts-16) and its global route from
-those of 464e7f6 (top-grt-20); its routed figures come from the flow files
-of commit 075b30b, run at commit 4797871, with the partition of part-drt-10
-(top-drt-08, top-finish-08, top-signoff-09, flat-timing-07,
-clock-slew-14). Those marked CI were made by
+part-signoff-10, clock-slew-15). The top's figures come from the flow
+files of 480997c for placement and tree (top-place-13, top-cts-16) and of
+464e7f6 from global routing on (top-grt-20, top-drt-09, top-finish-09,
+top-signoff-10, flat-timing-08, clock-slew-16), with that partition; the
+top's static drop comes from top-signoff-09 on the earlier flow.
+Those marked CI were made by
 `.ci/run` on a clean clone of commit 34c5915 with an empty HOME (16 passed, 0 failed; the commit after it changes this README only).
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they are
@@ -105,21 +115,22 @@ estimates until the layout is extracted.
 | partition power and static IR drop | per limits | 74.7 mW; 0.503% VDD, 0.519% VSS against 0.5% | part-signoff-10, open |
 | top clock tree | met at SS and FF | flow constraints SS -180.6 ps (scan_en to a clock gate, which sign-off holds constant), FF +30.0 ps; hold -5.0 ps SS, -9.3 ps FF; 23 clock gates moved to near taps | top-cts-16, open |
 | top global route | no overflow | 75 overflows after ten iterations; repaired inside an incremental route on placement estimates, 478 overflows after it; SS setup -540.2 ps (descriptor macro to the address generator), hold -55.1 ps SS, -119.4 ps FF on the routes | top-grt-20, open |
-| top detailed route | clean | 3 router violations after twelve passes, at the lower pins of the stacked staging macros, as on the earlier outline | top-drt-08, open |
-| top extracted timing | met at SS and FF | SS setup -623.8 ps, TT -356.1 ps, FF -195.1 ps; hold -187.9 ps SS, -249.5 ps FF; 2,801 slew misses; port skew 269.4 ps against 47.15; clock-pin slew 191.7 ps against 60 at 7 pins; no repair after the tree | top-signoff-09, open |
-| top static IR drop | 1.5% | 7.46% VDD and 7.02% VSS, at the single feed node of u_part1 and u_part3 | top-signoff-09, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views; whole run in 119.6 minutes: SIGNOFF FAIL, 21 checks pass, on the LVS pending row whose short is gone and one DRC marker in u_part1's west band (rows now mended); routing 3 violations and no shorts; no LVS short | top-finish-08, top-signoff-09, open |
-| flat timing and clock-pin slew, routed | met | func setup -623.8 ps SS, -195.1 ps FF; hold -187.9 ps SS, -249.5 ps FF; -340.9 ps setup and -123.2 ps hold across the boundary; 386 clock pins over 60 ps, worst 718.1 ps at a partition's clock root | flat-timing-07, clock-slew-14, open |
+| top detailed route | clean | 0 router violations after nine passes, with the staging macros 2.16 um apart (3 at the abutted stack in top-drt-08) | top-drt-09 |
+| top extracted timing | met at SS and FF | SS setup -646.9 ps (3,783 endpoints), TT -407.9 ps, FF -310.3 ps, from the descriptor macro through the address generator; hold -113.9 ps SS, -140.9 ps FF (2,075 endpoints); 2,970 slew misses; port skew 148.2 ps against 47.15; clock-pin slew 270.4 ps against 60 at 21 pins; repaired on placement estimates | top-signoff-10 (partial run), open |
+| top static IR drop | 1.5% | 7.46% VDD and 7.02% VSS on the earlier layout (top-finish-08), at the single feed node of u_part1 and u_part3; not run on top-finish-09 | top-signoff-09, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the routed top (top-finish-09); on it, runs of parasitics, corners, slack, clocks and electrical, of lvs (PASS) and of routing (no violation; it failed only on the stale pending row of top-drt-08's three, now removed), each with `--only`, which are no sign-off; the last whole run is top-signoff-09 on the earlier flow: SIGNOFF FAIL, 21 checks pass, on a stale LVS row and one DRC marker (rows since mended) | top-finish-09, top-signoff-10, top-signoff-09, open |
+| flat timing and clock-pin slew, routed | met | func setup -893.2 ps SS and -457.9 ps FF, across the boundary (bc_lane_row into u_part3); hold -140.9 ps SS and -168.0 ps FF across the boundary (bc_lane_sel into u_part2); 92 unannotated drivers; 356 clock pins over 60 ps, worst 624.3 ps at a partition's clock root | flat-timing-08, clock-slew-16, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition (part-drt-12, part-finish-12) and on the top (top-drt-08,
-top-finish-08 on the earlier flow), the partition's global route without
+partition (part-drt-12, part-finish-12) and on the top (top-drt-09,
+top-finish-09, routed clean), the partition's global route without
 overflow and its repair inside the same session (part-grt-27), the
 passing bus repeaters in the channels (top-place-13), the whole `signoff
-run` of the partition (part-signoff-10) and of the top (top-signoff-09),
+run` of the partition (part-signoff-10) and of the top on the earlier flow
+(top-signoff-09),
 and the project's own checks: four-state reset simulation, scan shift
 through all 44 chains, floorplan and withdrawn-macro checks, coverage,
 flat timing across the hierarchy and clock-pin slew, each shown failing on
@@ -150,20 +161,28 @@ Open:
   the level's thirty in the closing reroute where a4fbe9e's took the
   router's default of fifty, and the options of a repair on placement
   estimates, which the partition does not use), so a build from the
-  committed flow routes the partition again, which was not run;
-- the top's timing: after its repair the worst setup path runs from the
-  descriptor macro, clocked 130 ps after the capture registers, through the
-  address generator (-540.2 ps at global route, top-grt-20); on the earlier
-  flow the routed top had -623.8 ps SS setup on the then unrepeated passing
-  bus, -249.5 ps FF hold, port skew 269.4 ps at the north band's stage-1
-  registers and 2,801 slew misses (top-signoff-09). The repair reads
-  placement estimates, since on global-route parasitics it did not
-  progress (top-grt-17, top-grt-18);
-- the top's static drop of 7.46% / 7.02% against 1.5% (top-signoff-09),
-  set by the one node at which each partition's whole current enters the
-  top's grid (49 to 52 mV) and by the east band's rows;
-- the top's layout on this flow: detailed route, finish, views and
-  sign-off of top-grt-20;
+  committed flow routes the partition again, which was not run; the top's
+  route, finish and views of this session named that partition's content
+  keys on make's command line (top-drt-09);
+- the top's timing (top-signoff-10, flat-timing-08): setup -646.9 ps SS
+  from the descriptor macro, clocked after its capture registers, through
+  the address generator; the broadcast to the partitions (a BUFx6f over
+  three partition pins) and the passing bus (repeater segments of 260 to
+  415 ps, first stage clocked 200 ps after the second) within 15 ps of it
+  at the finish stage; hold -140.9 ps FF; 2,970 slew and 69 capacitance
+  misses; port skew 148.2 ps and clock-pin slew 270.4 ps at 21 pins; the
+  partitions' clock roots at up to 624.3 ps of slew (clock-slew-16). The repair reads placement estimates, which at the top
+  lie far from the routes, since on global-route parasitics it did not
+  progress (top-grt-17, top-grt-18). Buffering the broadcast per
+  partition, stronger repeaters over the 138 um segments, and a tree
+  judged on its routed wires are next;
+- the top's static drop of 7.46% / 7.02% against 1.5% on the earlier
+  layout (top-signoff-09), set by the one node at which each partition's
+  whole current enters the top's grid (49 to 52 mV) and by the east
+  band's rows; not run on top-finish-09;
+- a whole `signoff run` of the top on this flow: only parasitics,
+  corners, slack, clocks, electrical, lvs and routing ran on top-finish-09
+  (top-signoff-10);
 - the levels check of the top, which needs the partition's run to say PASS;
 - `make signoff` from a clean checkout with an empty build folder, which was
   not run; every whole run so far reused flow stages from the build folder
