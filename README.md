@@ -105,7 +105,7 @@ estimates until the layout is extracted.
 | top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12, top-place-13 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,069 = 110,363 | synth-top, synth-part (commit 50de773) |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
-| SLVT share | at most 35% | 16.5% partition, 6.9% top | CI; top-place-10 |
+| SLVT share | at most 35% | 16.5% partition, 6.6% top at placement | CI; top-place-13 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +12.1 ps; hold +6.4 ps SS, -1.4 ps FF; 3,286 hold buffers | part-cts-07, open |
 | partition global route | no overflow | none after 30 iterations (1,675 with the 27.8 um band, part-grt-16); repaired inside an incremental route of the same session: 22 overflows after it, setup -226.8 ps SS, hold -31.2 ps SS and -30.8 ps FF on the routes | part-grt-27, open |
@@ -171,11 +171,19 @@ Open:
   415 ps, first stage clocked 200 ps after the second) within 15 ps of it
   at the finish stage; hold -140.9 ps FF; 2,970 slew and 69 capacitance
   misses; port skew 148.2 ps and clock-pin slew 270.4 ps at 21 pins; the
-  partitions' clock roots at up to 624.3 ps of slew (clock-slew-16). The repair reads placement estimates, which at the top
-  lie far from the routes, since on global-route parasitics it did not
-  progress (top-grt-17, top-grt-18). Buffering the broadcast per
-  partition, stronger repeaters over the 138 um segments, and a tree
-  judged on its routed wires are next;
+  partitions' clock roots at up to 624.3 ps of slew (clock-slew-16). The
+  repair reads placement estimates, which at the top lie far from the
+  routes, since on global-route parasitics it did not progress
+  (top-grt-17, top-grt-18). Buffering the broadcast per partition,
+  stronger repeaters over the 138 um segments, and a tree judged on its
+  routed wires are next;
+- flat timing counts 92 drivers as unannotated (flat-timing-08); on an
+  earlier outline 86 such drivers were 78 sequencer inputs that no packet
+  reads and 8 descriptor macro outputs (rd_out[63:56]), none of which
+  drives a load (flat-timing-06), and the check still counts them as
+  misses;
+- the top's core size is a fixed setting (228.1 x 590.2 um), not derived
+  from the partition's outline;
 - the top's static drop of 7.46% / 7.02% against 1.5% on the earlier
   layout (top-signoff-09), set by the one node at which each partition's
   whole current enters the top's grid (49 to 52 mV) and by the east
