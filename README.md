@@ -85,7 +85,7 @@ files of 480997c for placement and tree (top-place-13, top-cts-16) and of
 top-signoff-10, flat-timing-08, clock-slew-16), with that partition; the
 top's static drop comes from top-signoff-09 on the earlier flow.
 Those marked CI were made by
-`.ci/run` on a clean clone of commit 6a89226 with an empty HOME (16 passed, 0 failed; the commits after it change this README only).
+`.ci/run` on a clean clone of commit 59f6af7 with an empty HOME (16 passed, 0 failed; the commit after it changes this README only).
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they are
 estimates until the layout is extracted.
