@@ -50,9 +50,9 @@ set outside [at_mean_arrival gclk]
 # column and drives them up to 250 um along the channels to the farthest copy.
 # Its share is half the period, about 300 ps of wire and repeaters plus
 # clock-to-output, which leaves 445 ps after uncertainty for the input band.
-set broadcast [get_ports {bc_* rst_n}]
+set broadcast [get_ports {bc_* rst_n port_rst_n}]
 set_input_delay {*}$outside -max 470 $broadcast
-set_input_delay {*}$outside -min 0   [get_ports rst_n]
+set_input_delay {*}$outside -min 0   [get_ports {rst_n port_rst_n}]
 
 # The broadcast leaves the top's registers through at least one repeater on
 # its way to four copies, so it arrives no earlier than 50 ps after the mean

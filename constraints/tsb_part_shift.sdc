@@ -53,9 +53,9 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # -----------------------------------------------------------------------------
 # Nothing is captured from these while shifting. They keep their functional
 # budgets so that every port stays constrained.
-set broadcast [get_ports {bc_* rst_n}]
+set broadcast [get_ports {bc_* rst_n port_rst_n}]
 set_input_delay  {*}$outside -max 470 $broadcast
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports {rst_n port_rst_n}]
 set_input_delay  {*}$outside -min 50  [get_ports bc_*]
 set lsu_inputs  [get_ports lsu_* -filter "direction == input"]
 set lsu_outputs [get_ports {lsu_req_ready* lsu_rsp_*}]

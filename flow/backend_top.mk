@@ -19,10 +19,6 @@ TOP_VIEW_CORNERS := SS TT FF
 # register tree: -423.5 ps setup and -170.2 ps hold at the slow corner. On
 # M6 and M7, from the same tree: -354.4 ps and -51.9 ps (top-grt-06).
 TOP_CLOCK_LAYERS := M6-M7
-# The tree is estimated with M6's resistance and capacitance, where its long
-# nets are routed. Without it the stages estimate every clock wire at M5,
-# with 1.6 times M6's resistance per micron.
-TOP_CLOCK_WIRE_LAYER := M6
 
 TOP_CTS_KEY    := $(call content_key,$(FLOW_SCRIPTS)/cts_top.tcl $(BACKEND_COMMON),$(TOP_PLACE_KEY) $(PART_CTS_VIEWS_KEY) \
 	$(TOP_CLOCK_LAYERS) $(TOP_CLOCK_WIRE_LAYER))
@@ -97,7 +93,7 @@ define top_backend_list
 endef
 
 # One openroad stage: script, input database, output database, settings.
-top_stage = $(call run_logged,$(TOP_ENV) LIBRARY_LIST=$(TOP_BACKEND_LIST) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) IN_ODB=$(TOP_DIR)/$(2) \
+top_stage = $(call run_logged,$(TOP_ENV) LIBRARY_LIST=$(TOP_BACKEND_LIST) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) IN_ODB=$(TOP_DIR)/$(2) \
 	OUT_ODB=$(TOP_DIR)/$(3) $(4) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(1),\
 	$(TOP_DIR)/$(basename $(3)).log)
 

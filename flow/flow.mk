@@ -14,6 +14,14 @@ FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES := 4
 export NUM_CORES
 
+# Every stage that estimates parasitics estimates a level's clock wires on the
+# layer that carries its clock tree (load.tcl, load_corners.tcl). The
+# partition's tree is routed on M4 and M5. The top's is routed on M6 and M7
+# (TOP_CLOCK_LAYERS, backend_top.mk); M5 has 1.6 times M6's resistance per
+# micron.
+PART_CLOCK_WIRE_LAYER := M5
+TOP_CLOCK_WIRE_LAYER  := M6
+
 # -----------------------------------------------------------------------------
 # Content keys
 # -----------------------------------------------------------------------------
@@ -74,7 +82,7 @@ PART_RESULTS = $(PART_DIR)/orfs/results/asap7/tsb_part/base
 # -----------------------------------------------------------------------------
 PART_SYNTH_KEY := $(call content_key,$(PART_RTL) $(PART_SDC) $(PART_CONFIG) \
 	$(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_ROOT)/scripts/check_withdrawn.py,\
-	$(PLATFORM_KEY) $(DONT_USE_CELLS) $(SCAN_SWAP))
+	$(PLATFORM_KEY) $(DONT_USE_CELLS) $(SCAN_SWAP) $(PART_CLOCK_WIRE_LAYER))
 PART_FLOORPLAN_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	$(FLOW_ROOT)/flow/tsb_part/settings.tcl,$(PART_SYNTH_KEY))
 PART_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl padding.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(PART_FLOORPLAN_KEY))
@@ -86,7 +94,8 @@ PART_PLACE_STAMP     := $(PART_DIR)/place.$(PART_PLACE_KEY).stamp
 # Settings for the team's own openroad stages.
 PART_ENV = DESIGN_NAME=tsb_part LEVEL_DIR=$(FLOW_ROOT)/flow/tsb_part PLATFORM_DIR=$(PLATFORM_COPY) \
 	FLOW_SCRIPTS=$(FLOW_SCRIPTS) RUN_DIR=$(PART_DIR) SDC_FILE=$(PART_SDC) \
-	LIBRARY_LIST=$(PART_DIR)/libraries.txt SCAN_SWAP="$(SCAN_SWAP)" QT_QPA_PLATFORM=offscreen
+	LIBRARY_LIST=$(PART_DIR)/libraries.txt SCAN_SWAP="$(SCAN_SWAP)" CLOCK_WIRE_LAYER=$(PART_CLOCK_WIRE_LAYER) \
+	QT_QPA_PLATFORM=offscreen
 
 .PHONY: synth-part floorplan-part place-part
 synth-part:     $(PART_SYNTH_STAMP)
@@ -212,7 +221,7 @@ TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(FLOW_R
 	$(PLATFORM_KEY) $(DONT_USE_CELLS))
 TOP_FLOORPLAN_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,link.tcl scan_swap.tcl load.tcl floorplan.tcl \
 	pins.tcl macros_top.tcl pdn.tcl) $(FLOW_ROOT)/flow/tsb_top/settings.tcl,\
-	$(TOP_SYNTH_KEY) $(PART_ABSTRACT_KEY) $(SCAN_SWAP))
+	$(TOP_SYNTH_KEY) $(PART_ABSTRACT_KEY) $(SCAN_SWAP) $(TOP_CLOCK_WIRE_LAYER))
 TOP_PLACE_KEY := $(call content_key,$(addprefix $(FLOW_SCRIPTS)/,place.tcl padding.tcl scan_stitch.tcl scan_enable_tree.tcl report.tcl),$(TOP_FLOORPLAN_KEY))
 
 TOP_SYNTH_STAMP     := $(TOP_DIR)/synth.$(TOP_SYNTH_KEY).stamp
@@ -221,7 +230,8 @@ TOP_PLACE_STAMP     := $(TOP_DIR)/place.$(TOP_PLACE_KEY).stamp
 
 TOP_ENV = DESIGN_NAME=tsb_top LEVEL_DIR=$(FLOW_ROOT)/flow/tsb_top PLATFORM_DIR=$(PLATFORM_COPY) \
 	FLOW_SCRIPTS=$(FLOW_SCRIPTS) RUN_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
-	LIBRARY_LIST=$(TOP_DIR)/libraries.txt SCAN_SWAP="$(SCAN_SWAP)" QT_QPA_PLATFORM=offscreen
+	LIBRARY_LIST=$(TOP_DIR)/libraries.txt SCAN_SWAP="$(SCAN_SWAP)" CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+	QT_QPA_PLATFORM=offscreen
 
 .PHONY: synth-top floorplan-top place-top
 synth-top:     $(TOP_SYNTH_STAMP)

@@ -8,6 +8,7 @@ module tsb_credit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic owe,
   input  logic residue_waiting,
   output logic ret_enable,
@@ -32,15 +33,23 @@ module tsb_credit
   assign issue_initial = ret_enable & (initial_left != '0);
   assign issue_owed    = ~issue_initial & (owed_now != '0) & ~residue_waiting;
 
+  // port_rst_n clears the enable and the credit one edge before rst_n
+  // clears the counts, so neither is 1 while the return path is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ret_enable   <= 1'b0;
-      ret_credit   <= 1'b0;
-      initial_left <= COUNT_BITS'(CREDITS);
-      owed         <= '0;
+    if (!rst_n || !port_rst_n) begin
+      ret_enable <= 1'b0;
+      ret_credit <= 1'b0;
     end else begin
       ret_enable <= 1'b1;
       ret_credit <= issue_initial | issue_owed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      initial_left <= COUNT_BITS'(CREDITS);
+      owed         <= '0;
+    end else begin
       if (issue_initial) begin
         initial_left <= initial_left - 1'b1;
       end

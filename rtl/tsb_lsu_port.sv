@@ -10,6 +10,7 @@ module tsb_lsu_port
 ) (
   input  logic                              gclk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,
   input  logic                              scan_en,
 
   // load-store unit
@@ -59,13 +60,20 @@ module tsb_lsu_port
   assign held_next = accept | (held_q & ~retire);
 
   // Ready is registered for the east-edge output budget, so a port takes a
-  // new request at most every second cycle.
+  // new request at most every second cycle. port_rst_n clears it one edge
+  // before rst_n clears the port, so no request is accepted in reset.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      held_q  <= 1'b0;
+      held_q <= 1'b0;
+    end else begin
+      held_q <= held_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || !port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      held_q  <= held_next;
       ready_q <= ~held_next;
     end
   end

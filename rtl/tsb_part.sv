@@ -10,6 +10,7 @@ module tsb_part
 ) (
   input  logic                          gclk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,
   input  logic                          scan_en,
   input  logic [SCAN_PART_CHAINS-1:0]   scan_in,
   output logic [SCAN_PART_CHAINS-1:0]   scan_out,
@@ -197,6 +198,7 @@ module tsb_part
     ) u_port (
       .gclk             (gclk),
       .rst_n            (rst_n),
+      .port_rst_n       (port_rst_n),
       .scan_en          (scan_en),
       .lsu_req_valid    (lsu_req_valid[bank]),
       .lsu_req_ready    (lsu_req_ready[bank]),

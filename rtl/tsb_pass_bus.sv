@@ -10,6 +10,7 @@ module tsb_pass_bus
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [PASS_BITS-1:0]  in_data,
@@ -25,15 +26,23 @@ module tsb_pass_bus
   // ---------------------------------------------------------------------------
   // Valid bits and enable
   // ---------------------------------------------------------------------------
+  // port_rst_n clears the enable one edge before rst_n clears the valid
+  // stages, so no operand is sent into a stage that is being cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       out_valid    <= 1'b0;
-      enable       <= 1'b0;
     end else begin
       stage1_valid <= in_valid;
       out_valid    <= stage1_valid;
-      enable       <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= 1'b1;
     end
   end
 

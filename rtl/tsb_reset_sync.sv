@@ -6,7 +6,8 @@
 module tsb_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_early_n
 );
 
   logic stage1_n;
@@ -20,5 +21,10 @@ module tsb_reset_sync (
   end
 
   assign rst_out_n = stage2_n;
+
+  // The first stage clears the port readies and enables one edge ahead of
+  // the logic behind them. Its release comes one edge before the second
+  // stage's, so a register cleared by either is released with the second.
+  assign rst_early_n = stage1_n;
 
 endmodule

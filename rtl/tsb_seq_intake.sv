@@ -8,6 +8,7 @@ module tsb_seq_intake
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,
 
   // sequencer port
   input  logic                          seq_valid,
@@ -65,9 +66,10 @@ module tsb_seq_intake
   // Ready
   // ---------------------------------------------------------------------------
   // Ready falls after every accepted descriptor write and stays low while the
-  // table's buffer waits for a cycle without a descriptor read.
+  // table's buffer holds it. port_rst_n clears ready one edge before rst_n
+  // clears the decode, so no packet is accepted while the intake is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       seq_ready <= 1'b0;
     end else begin
       seq_ready <= !(accept && is_descriptor) && !desc_buffer_hold;

@@ -57,7 +57,7 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 [[timing.port]]
-name       = "rst_n"
+name       = "*rst_n"
 input_ns   = [0.0, 0.470]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0

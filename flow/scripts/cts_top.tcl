@@ -8,14 +8,11 @@ source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 source $::env(FLOW_SCRIPTS)/padding.tcl
 
-# The clock nets' layers (CLOCK_LAYERS) and the layer whose resistance and
-# capacitance the tree is built with (CLOCK_WIRE_LAYER) come from the make
-# file, so that the tree is estimated on the layers that it is routed on.
+# The clock nets' layers (CLOCK_LAYERS) come from the make file, and
+# load_corners.tcl estimates the tree on CLOCK_WIRE_LAYER, so that the tree
+# is estimated on the layers that it is routed on.
 set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$max_routing_layer"}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-}
 
 # -----------------------------------------------------------------------------
 # Macro clock pins

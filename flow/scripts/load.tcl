@@ -37,11 +37,16 @@ if {[string trim $sdc_messages] ne ""} {
 # held to one period here.
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock [get_clocks gclk] [get_ports scan_en]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The clock tree is routed on M5, whose resistance is well below the
-# platform's estimate for clock wires.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on the layer that carries the level's tree
+# (CLOCK_WIRE_LAYER, flow.mk), rather than at the platform's far higher
+# clock estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {![info exists ::env(CLOCK_WIRE_LAYER)]} {
+  puts "Error: CLOCK_WIRE_LAYER is not set"
+  exit 1
+}
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)

@@ -53,10 +53,15 @@ read_constraints
 # -----------------------------------------------------------------------------
 # Wire estimates and cells
 # -----------------------------------------------------------------------------
-# Clock wires are estimated at M5, which carries the tree, rather than at the
-# platform's far higher clock estimate.
+# Clock wires are estimated on the layer that carries the level's tree
+# (CLOCK_WIRE_LAYER, flow.mk), rather than at the platform's far higher
+# clock estimate.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+if {![info exists ::env(CLOCK_WIRE_LAYER)]} {
+  puts "Error: CLOCK_WIRE_LAYER is not set"
+  exit 1
+}
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block  [ord::get_db_block]
 set design $::env(DESIGN_NAME)

@@ -28,7 +28,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_middle_height    32.0
 set pin_sides {
-  left         {bc_* lsu_urgent* gclk rst_n scan_en scan_in* scan_out*}
+  left         {bc_* lsu_urgent* gclk rst_n port_rst_n scan_en scan_in* scan_out*}
   right:middle {lsu_req_* lsu_rsp_*}
 }
 
