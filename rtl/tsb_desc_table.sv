@@ -15,15 +15,22 @@ module tsb_desc_table
   input  descriptor_t                 write_word,
   output logic                        buffer_hold,
 
+  // buffer state for the return path, which keeps the buffer from draining
+  // while a pass or residue of its index uses the descriptor memory's word
+  output logic [TAG_INDEX_BITS-1:0]   buffer_index,
+  output logic                        buffer_drain,
+  input  logic                        buffer_in_use,
+
   // read from the return path, address in cycle 0, result in cycle 1
   input  logic                        read,
   input  logic [TAG_INDEX_BITS-1:0]   read_index,
+  input  logic                        read_buffer_allowed,
   output descriptor_t                 read_word,
-  output logic                        read_found
+  output logic                        read_found,
+  output logic                        read_buffered
 );
 
   logic                        buffer_valid;
-  logic [TAG_INDEX_BITS-1:0]   buffer_index;
   descriptor_t                 buffer_word;
   logic [DESCRIPTORS-1:0]      valid;
 
@@ -40,8 +47,9 @@ module tsb_desc_table
   // ---------------------------------------------------------------------------
   // The intake lowers its ready while the buffer is occupied, so a write
   // never arrives while the buffer holds another one.
-  assign drain       = buffer_valid && !read;
-  assign buffer_hold = buffer_valid && read;
+  assign drain        = buffer_valid && !read && !buffer_in_use;
+  assign buffer_hold  = buffer_valid && !drain;
+  assign buffer_drain = drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,11 +100,12 @@ module tsb_desc_table
   // Read result
   // ---------------------------------------------------------------------------
   // A buffer hit in cycle 0 keeps the buffer through cycle 1, because the
-  // read holds the macro and the intake accepts no new write meanwhile.
+  // read holds the macro and the intake accepts no new write meanwhile. A
+  // replay takes the buffer only when its return did.
   // The valid bit is looked up in cycle 1 from the registered index, since
   // the index reaches the table late in cycle 0. No drain can change it at
   // that edge, because the read holds the macro.
-  assign buffer_hit = buffer_valid && (read_index == buffer_index);
+  assign buffer_hit = buffer_valid && read_buffer_allowed && (read_index == buffer_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +119,8 @@ module tsb_desc_table
     read_index_q <= read_index;
   end
 
-  assign read_found = valid[read_index_q] || buffer_hit_q;
+  assign read_found    = valid[read_index_q] || buffer_hit_q;
+  assign read_buffered = buffer_hit_q;
 
   assign read_word = buffer_hit_q ? buffer_word : descriptor_t'(macro_rdata);
 

@@ -24,8 +24,13 @@ module tsb_return_path
   // descriptor table
   output logic                                          desc_read,
   output logic [TAG_INDEX_BITS-1:0]                     desc_read_index,
+  output logic                                          desc_read_buffer_allowed,
   input  descriptor_t                                   desc_word,
   input  logic                                          desc_found,
+  input  logic                                          desc_buffered,
+  input  logic [TAG_INDEX_BITS-1:0]                     desc_buffer_index,
+  input  logic                                          desc_buffer_drain,
+  output logic                                          desc_buffer_in_use,
 
   // barrier decrement
   output logic                                          dec_valid,
@@ -58,6 +63,8 @@ module tsb_return_path
   logic                 queue_waiting_next;
   logic [TAG_BITS-1:0]  head_tag;
   logic [LANES-1:0]     head_mask;
+  logic                 head_buffered;
+  logic                 queue_buffer_in_use;
   logic [DATA_BITS-1:0] stage_read_data;
 
   // ---------------------------------------------------------------------------
@@ -78,6 +85,11 @@ module tsb_return_path
   assign stage0_valid    = ret_valid | replay_ready;
   assign desc_read       = stage0_valid;
   assign desc_read_index = ret_valid ? ret_tag[TAG_INDEX_BITS-1:0] : head_tag[TAG_INDEX_BITS-1:0];
+
+  // A replay reads the descriptor that its return read: the buffered one if
+  // the return took the buffer, otherwise the memory's, which the buffer is
+  // kept from overwriting until the residue is gone.
+  assign desc_read_buffer_allowed = ret_valid | head_buffered;
 
   logic                 d0_valid;
   logic                 d0_replay;
@@ -126,6 +138,7 @@ module tsb_return_path
   logic                      stage1_first;
   logic                      stage1_last;
   logic                      stage1_ok;
+  logic                      stage1_buffered;
   logic [LANES-1:0]          lane_window;
   logic [LANES-1:0]          candidate;
   logic [13:0]               use_base;
@@ -145,6 +158,7 @@ module tsb_return_path
     // macro is not read again.
     logic                    beat1_q;
     logic                    hold_ok;
+    logic                    hold_buffered;
     logic [13:0]             hold_base;
     logic [3:0]              hold_pitch;
     logic [15:0]             hold_select;
@@ -162,7 +176,8 @@ module tsb_return_path
 
     always_ff @(posedge clk) begin
       if (d0_valid & ~d0_replay) begin
-        hold_ok      <= desc_ok;
+        hold_ok       <= desc_ok;
+        hold_buffered <= desc_buffered & ~desc_buffer_drain;
         hold_base    <= desc_word.base_word;
         hold_pitch   <= desc_word.pitch_log2;
         hold_select  <= desc_word.pitch_select;
@@ -172,8 +187,9 @@ module tsb_return_path
       end
     end
 
-    assign stage1_beat1 = beat1_q;
-    assign intake_hold  = d0_valid & ~d0_replay;
+    assign stage1_beat1    = beat1_q;
+    assign stage1_buffered = beat1_q ? hold_buffered : desc_buffered;
+    assign intake_hold     = d0_valid & ~d0_replay;
     assign stage1_ok    = d0_replay | (beat1_q ? hold_ok : desc_ok);
     assign use_base     = beat1_q ? hold_base : desc_word.base_word;
     assign use_pitch    = beat1_q ? hold_pitch : desc_word.pitch_log2;
@@ -183,8 +199,9 @@ module tsb_return_path
     assign use_barrier  = beat1_q ? hold_barrier : desc_word.barrier;
     assign lane_window  = d0_replay ? '1 : (beat1_q ? 32'hFFFF_0000 : 32'h0000_FFFF);
   end else begin : g_one_beat
-    assign stage1_beat1 = 1'b0;
-    assign intake_hold  = 1'b0;
+    assign stage1_beat1    = 1'b0;
+    assign stage1_buffered = desc_buffered;
+    assign intake_hold     = 1'b0;
     assign stage1_ok    = d0_replay | desc_ok;
     assign use_base     = desc_word.base_word;
     assign use_pitch    = desc_word.pitch_log2;
@@ -241,6 +258,7 @@ module tsb_return_path
   logic                       ag_live;
   logic [LANES-1:0]           ag_candidate;
   logic [TAG_BITS-1:0]        ag_tag;
+  logic                       ag_buffered;
   logic [BARRIER_BITS-1:0]    ag_barrier;
   logic [LANES*BANK_BITS-1:0] ag_bank;
   logic [LANES*ROW_BITS-1:0]  ag_row;
@@ -279,6 +297,7 @@ module tsb_return_path
 
   always_ff @(posedge ag_clk) begin
     ag_tag       <= d0_tag;
+    ag_buffered  <= stage1_buffered & ~desc_buffer_drain;
     ag_barrier   <= use_barrier;
     ag_bank      <= lane_bank;
     ag_row       <= lane_row;
@@ -386,6 +405,7 @@ module tsb_return_path
   end
 
   logic [TAG_BITS-1:0] pa_tag;
+  logic                pa_buffered;
   logic                pa_clk;
 
   always_ff @(posedge clk) begin
@@ -417,6 +437,7 @@ module tsb_return_path
 
   always_ff @(posedge pa_clk) begin
     pa_tag      <= ag_tag;
+    pa_buffered <= ag_buffered & ~desc_buffer_drain;
     pa_residue  <= residue_all;
     dec_barrier <= ag_barrier;
     dec_lanes   <= grant_count;
@@ -448,23 +469,44 @@ module tsb_return_path
   assign replay_done = pa_valid & pa_replay;
 
   tsb_stage_queue u_stage_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .write_valid  (stage_write_due),
-    .write_data   (d1_data),
-    .read_valid   (replay_start),
-    .read_data    (stage_read_data),
-    .push         (push),
-    .keep         (keep),
-    .pop          (pop),
-    .entry_tag    (pa_tag),
-    .entry_mask   (pa_residue),
-    .head_tag     (head_tag),
-    .head_mask    (head_mask),
-    .waiting      (queue_waiting),
-    .waiting_next (queue_waiting_next)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write_valid    (stage_write_due),
+    .write_data     (d1_data),
+    .read_valid     (replay_start),
+    .read_data      (stage_read_data),
+    .push           (push),
+    .keep           (keep),
+    .pop            (pop),
+    .entry_tag      (pa_tag),
+    .entry_mask     (pa_residue),
+    .entry_buffered (pa_buffered),
+    .buffer_drain   (desc_buffer_drain),
+    .buffer_index   (desc_buffer_index),
+    .buffer_in_use  (queue_buffer_in_use),
+    .head_tag       (head_tag),
+    .head_mask      (head_mask),
+    .head_buffered  (head_buffered),
+    .waiting        (queue_waiting),
+    .waiting_next   (queue_waiting_next)
   );
+
+  // A return in cycles 1 to 3 that read the descriptor memory for the
+  // buffered index may still leave a residue, so it keeps the buffer from
+  // draining, as the queued residues do.
+  logic stage1_in_use;
+  logic ag_in_use;
+  logic pa_in_use;
+
+  assign stage1_in_use = ((d0_valid & ~d0_replay) | stage1_beat1) & ~stage1_buffered
+                       & (d0_tag[TAG_INDEX_BITS-1:0] == desc_buffer_index);
+  assign ag_in_use     = ag_valid & ~ag_replay & ~ag_buffered
+                       & (ag_tag[TAG_INDEX_BITS-1:0] == desc_buffer_index);
+  assign pa_in_use     = pa_valid & ~pa_replay & ~pa_buffered
+                       & (pa_tag[TAG_INDEX_BITS-1:0] == desc_buffer_index);
+
+  assign desc_buffer_in_use = stage1_in_use | ag_in_use | pa_in_use | queue_buffer_in_use;
 
   tsb_credit u_credit (
     .clk             (clk),

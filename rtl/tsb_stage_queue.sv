@@ -6,28 +6,35 @@
 module tsb_stage_queue
   import tsb_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // staging memory
-  input  logic                  write_valid,
-  input  logic [DATA_BITS-1:0]  write_data,
-  input  logic                  read_valid,
-  output logic [DATA_BITS-1:0]  read_data,
+  input  logic                           write_valid,
+  input  logic [DATA_BITS-1:0]           write_data,
+  input  logic                           read_valid,
+  output logic [DATA_BITS-1:0]           read_data,
 
   // queue update
-  input  logic                  push,
-  input  logic                  keep,
-  input  logic                  pop,
-  input  logic [TAG_BITS-1:0]   entry_tag,
-  input  logic [LANES-1:0]      entry_mask,
+  input  logic                           push,
+  input  logic                           keep,
+  input  logic                           pop,
+  input  logic [TAG_BITS-1:0]            entry_tag,
+  input  logic [LANES-1:0]               entry_mask,
+  input  logic                           entry_buffered,
+
+  // descriptor buffer
+  input  logic                           buffer_drain,
+  input  logic [TAG_INDEX_BITS-1:0]      buffer_index,
+  output logic                           buffer_in_use,
 
   // head
-  output logic [TAG_BITS-1:0]   head_tag,
-  output logic [LANES-1:0]      head_mask,
-  output logic                  waiting,
-  output logic                  waiting_next
+  output logic [TAG_BITS-1:0]            head_tag,
+  output logic [LANES-1:0]               head_mask,
+  output logic                           head_buffered,
+  output logic                           waiting,
+  output logic                           waiting_next
 );
 
   localparam int MACROS     = 4;
@@ -115,5 +122,45 @@ module tsb_stage_queue
   end
 
   assign {head_tag, head_mask} = entries[head];
+
+  // ---------------------------------------------------------------------------
+  // Descriptor of each residue
+  // ---------------------------------------------------------------------------
+  // An entry is buffered when its return took the descriptor from the table's
+  // write buffer, and stays so until the buffer drains, after which the
+  // descriptor memory holds the same word. The buffer may not drain over an
+  // entry that took the memory's word for the buffered index, because its
+  // replays read that word.
+  logic [STAGE_ENTRIES-1:0] occupied;
+  logic [STAGE_ENTRIES-1:0] buffered;
+  logic [STAGE_ENTRIES-1:0] index_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      buffered <= '0;
+    end else begin
+      for (int k = 0; k < STAGE_ENTRIES; k++) begin
+        if (push && tail == STAGE_PTR_BITS'(k)) begin
+          occupied[k] <= 1'b1;
+          buffered[k] <= entry_buffered && !buffer_drain;
+        end else begin
+          if (pop && head == STAGE_PTR_BITS'(k)) begin
+            occupied[k] <= 1'b0;
+          end
+          if (buffer_drain) begin
+            buffered[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < STAGE_ENTRIES; k++) begin : g_match
+    assign index_match[k] = entries[k][LANES +: TAG_INDEX_BITS] == buffer_index;
+  end
+
+  assign buffer_in_use = |(occupied & ~buffered & index_match);
+  assign head_buffered = buffered[head];
 
 endmodule

@@ -78,8 +78,13 @@ module tsb_top
   logic                          desc_buffer_hold;
   logic                          desc_read;
   logic [TAG_INDEX_BITS-1:0]     desc_read_index;
+  logic                          desc_read_buffer_allowed;
   descriptor_t                   desc_word;
   logic                          desc_found;
+  logic                          desc_buffered;
+  logic [TAG_INDEX_BITS-1:0]     desc_buffer_index;
+  logic                          desc_buffer_drain;
+  logic                          desc_buffer_in_use;
 
   logic                          init_valid;
   logic [BARRIER_BITS-1:0]       init_barrier;
@@ -215,16 +220,21 @@ module tsb_top
   );
 
   tsb_desc_table u_desc_table (
-    .clk         (gclk),
-    .rst_n       (rst_sync_n),
-    .write       (desc_write),
-    .write_index (desc_write_index),
-    .write_word  (desc_write_word),
-    .buffer_hold (desc_buffer_hold),
-    .read        (desc_read),
-    .read_index  (desc_read_index),
-    .read_word   (desc_word),
-    .read_found  (desc_found)
+    .clk                 (gclk),
+    .rst_n               (rst_sync_n),
+    .write               (desc_write),
+    .write_index         (desc_write_index),
+    .write_word          (desc_write_word),
+    .buffer_hold         (desc_buffer_hold),
+    .buffer_index        (desc_buffer_index),
+    .buffer_drain        (desc_buffer_drain),
+    .buffer_in_use       (desc_buffer_in_use),
+    .read                (desc_read),
+    .read_index          (desc_read_index),
+    .read_buffer_allowed (desc_read_buffer_allowed),
+    .read_word           (desc_word),
+    .read_found          (desc_found),
+    .read_buffered       (desc_buffered)
   );
 
   // ---------------------------------------------------------------------------
@@ -243,10 +253,15 @@ module tsb_top
     .ret_tag         (ret_tag),
     .ret_credit      (ret_credit),
     .ret_enable      (ret_enable),
-    .desc_read       (desc_read),
-    .desc_read_index (desc_read_index),
-    .desc_word       (desc_word),
-    .desc_found      (desc_found),
+    .desc_read                (desc_read),
+    .desc_read_index          (desc_read_index),
+    .desc_read_buffer_allowed (desc_read_buffer_allowed),
+    .desc_word                (desc_word),
+    .desc_found               (desc_found),
+    .desc_buffered            (desc_buffered),
+    .desc_buffer_index        (desc_buffer_index),
+    .desc_buffer_drain        (desc_buffer_drain),
+    .desc_buffer_in_use       (desc_buffer_in_use),
     .dec_valid       (dec_valid),
     .dec_barrier     (dec_barrier),
     .dec_lanes       (dec_lanes),
