@@ -164,6 +164,17 @@ test-scripts:
 		$(BUILD_DIR)/tests/missing_macros.log,missing field .macros.)
 	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/wrong_sides.json,\
 		$(BUILD_DIR)/tests/wrong_sides.log,FAIL pin edges: bc_valid on the east edge)
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/check_vt.py tests/cases/vt/slvt_within.v
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/slvt_over.v,\
+		$(BUILD_DIR)/tests/vt_over.log,FAIL SLVT 40.0% of 10 cells is over the 35% limit)
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/unknown_vt.v,\
+		$(BUILD_DIR)/tests/vt_unknown.log,FAIL INVx1_ASAP7_75t_SRAM: Vt unknown)
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/unnamed_instance.v,\
+		$(BUILD_DIR)/tests/vt_unnamed.log,not parsed at line 13)
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/macros_only.v,\
+		$(BUILD_DIR)/tests/vt_macros_only.log,holds no standard cell)
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/absent.v,\
+		$(BUILD_DIR)/tests/vt_absent.log,FAIL tests/cases/vt/absent.v: can.t be read)
 
 # -----------------------------------------------------------------------------
 # Partition views

@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Reset and scan simulations of the project's own checks
+# Reset and scan simulations and the Vt mix check
 # =============================================================================
 
 CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -10,7 +10,7 @@ CHECKS_PART_ODB := $(CHECKS_FLOW)/tsb_part/3_place.odb
 CHECKS_TOP_ODB  := $(CHECKS_FLOW)/tsb_top/3_place.odb
 PYTHON          ?= python3
 
-.PHONY: reset-sim scan-sim-part scan-sim-top test-own-checks
+.PHONY: reset-sim scan-sim-part scan-sim-top vt-part vt-top test-own-checks
 
 # -----------------------------------------------------------------------------
 # Four-state reset of the RTL
@@ -30,6 +30,21 @@ scan-sim-top: place-part place-top
 	cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_sim.py --odb $(CHECKS_TOP_ODB) --top tsb_top \
 	  --chains 12 --black-box tsb_part --black-box-odb $(CHECKS_PART_ODB) --black-box-chains 8 \
 	  --work $(CHECKS_BUILD)/scan_top
+
+# -----------------------------------------------------------------------------
+# Vt mix of the final netlists
+# -----------------------------------------------------------------------------
+# Each level's whole sign-off run writes the netlist read here (SIGNOFF_PART_OUT
+# and SIGNOFF_TOP_OUT in the Makefile), and a missing netlist fails the check.
+VT_MAX_SLVT_PCT ?= 35
+VT_PART_V       ?= $(abspath $(SIGNOFF_PART_OUT))/layout/final.v
+VT_TOP_V        ?= $(abspath $(SIGNOFF_TOP_OUT))/layout/final.v
+
+vt-part:
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_vt.py --max-slvt-pct $(VT_MAX_SLVT_PCT) $(VT_PART_V)
+
+vt-top:
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_vt.py --max-slvt-pct $(VT_MAX_SLVT_PCT) $(VT_TOP_V)
 
 # -----------------------------------------------------------------------------
 # Each check rejects a bad input
