@@ -6,7 +6,7 @@ Puelo-TSB integration notes
 =========
 
 Puelo-TSB is placed once in each shader core. It is delivered as one hard
-block, ``tsb_top``, about 230 um wide and 510 um tall, which contains four
+block, ``tsb_top``, 230.3 um wide and 592.4 um tall, which contains four
 copies of the hardened partition ``tsb_part``. The ports, packets and
 behaviour are specified in the Puelo-TSB interface specification, and the
 floorplan and clocking in the Puelo-TSB design plan. These notes give what the
@@ -37,9 +37,9 @@ except words that a write in flight was changing.
 3. Reset rules for the neighbours
 =================================
 
-The block lowers an enable output for every interface while the logic behind
-it is in reset (interface specification, section 10). Each neighbour must
-follow the rule listed below for its enable.
+The block lowers an enable output for every interface, with its readies,
+before the logic behind it enters reset (interface specification, section
+10). Each neighbour must follow the rule listed below for its enable.
 
 ====================  =================  ==================================================
 Neighbour             Enable             Rule
@@ -55,14 +55,21 @@ sequencer             ``seq_enable``     While it is 0, treat every descriptor, 
                                          write them again before the returns that use
                                          them.
 load-store unit       ``lsu_enable``     While it is 0, drop every outstanding read,
-                                         because its response is lost.
+                                         because its response is lost. Treat a write
+                                         accepted in the last 17 cycles before it falls
+                                         as lost, because a request waits up to 16
+                                         cycles for its grant and a partial write takes
+                                         one more, and the reset clears a request that
+                                         has not reached its bank. The port gives no
+                                         sign of which were lost.
 L1 (passing bus)      ``pass_enable``    Hold ``pass_in_valid`` at 0 while it is 0. An
                                          operand may be sent in the first cycle in which
                                          it is 1.
 ====================  =================  ==================================================
 
-The tensor cores need no rule, because ``pass_out_valid`` is 0 while the bus
-is in reset. A barrier that a TSB reset clears never pulses ``bar_done``.
+The tensor cores need no rule, because ``pass_out_valid`` marks only operands
+that leave the bus whole. A barrier that a TSB reset clears never pulses
+``bar_done``.
 
 4. Port budgets
 ===============
@@ -162,9 +169,9 @@ GDS                    ``tsb_top``, ``tsb_part``                     built, with
                                                                      violations (part-signoff-03,
                                                                      top-finish-03)
 LEF abstract           ``tsb_part``                                  built (part-signoff-03)
-LEF abstract           ``tsb_top``                                   not built yet
+LEF abstract           ``tsb_top``                                   built (top-finish-10)
 Liberty                ``tsb_part``, at SS, TT and FF                built (part-signoff-03)
-Liberty                ``tsb_top``, at SS, TT and FF                 not built yet
+Liberty                ``tsb_top``, at SS, TT and FF                 built (top-finish-10)
 gate netlist           ``tsb_top``, ``tsb_part``                     built
 SPEF                   ``tsb_top``, ``tsb_part``, at each corner     built
 SDC                    ``tsb_top``, ``tsb_part``, func and shift     written
@@ -175,8 +182,7 @@ The views are built by ``make views-part`` and ``make views-top``. None is
 signed off: each comes from a layout that still holds router violations.
 The top's views of the current flow wait for its detailed route; those
 listed come from the earlier top floorplan (top-finish-03). The top's view
-stage writes its SPEF and timing reports only; its LEF abstract and
-Liberty views are still to be added to it.
+stage writes its LEF abstract, its SPEF and its Liberty view at each corner.
 
 8. Scan
 =======

@@ -59,7 +59,9 @@ Port               Dir    Width  Function
 -------------------------
 
 The sequencer sends typed configuration packets (section 4) with a valid and
-ready handshake, and receives error reports (section 9).
+ready handshake, and receives error reports (section 9). ``seq_valid`` may
+fall and the packet may change while ``seq_ready`` is 0. Only the values in
+the accepting cycle count.
 
 ===================  =====  =====  ================================================
 Port                 Dir    Width  Function
@@ -89,6 +91,8 @@ Port                 Dir    Width  Function
 
 Each bank b has its own port. The vector ports are packed by bank, so bank b
 owns bit b of each one-bit port, bits 9b+8 to 9b of ``lsu_req_row`` and so on.
+``lsu_req_valid`` may fall and the request may change while ``lsu_req_ready``
+is 0. Only the values in the accepting cycle count.
 
 =====================  =====  ========  ===========================================
 Port                   Dir    Width     Function
@@ -149,9 +153,15 @@ With ``NUM_BANKS`` = 8 the raw bank is A[5:3], the row is A[15:6] (1,024
 words), ``lsu_req_row`` is 10 bits a bank and map values 0 to 9 name a row bit.
 A return then takes two beats: lanes 0 to 15 pass in the first and lanes 16
 to 31 in the second, and no replay starts in the second beat's cycle. The
-sender must leave at least one cycle between returns. If the first beat
-leaves a residue, every lane of the second beat becomes residue too, so that
-lanes of one word are still written highest last.
+sender must leave at least one cycle between returns. The second beat takes
+its lanes from the return registered in cycle 0, so the return inputs are
+free in the gap cycle. If the first beat leaves a residue, every lane of the
+second beat becomes residue too, so that lanes of one word are still written
+highest last. A dropped return is reported once, in cycle 2 of the first
+beat. The residue entry and the credit decision are made in cycle 3 of the
+second beat, for the residue of both beats. A replay is one pass over all its
+residue lanes. A second beat in cycle 2 does not stop a replay from starting,
+because only the first beat writes staging.
 
 4. Sequencer packets
 ====================
@@ -205,10 +215,15 @@ are merged as section 6.3 describes.
 Descriptors are numbered 0 to 127 and are invalid after reset until written.
 An accepted descriptor write waits in a one-entry buffer until the descriptor
 memory has a free cycle, which is a cycle with no return at the port and no
-replay starting. ``seq_ready`` is 0 while the buffer is occupied, so the
-sequencer can issue at most one descriptor write every two cycles. A return or
-a replay whose tag index equals the buffered index takes the buffered
-descriptor, so a return may follow its descriptor write by one cycle.
+replay starting. A return at the port whose tag index equals the buffered
+index takes the buffered descriptor, so a return may follow its descriptor
+write by one cycle. Every pass of a return, its replays included, uses the
+descriptor that the return took at the port. The buffer therefore also waits
+while a return in cycles 1 to 3, or a residue in the staging queue, has its
+index and took the descriptor memory's word. ``seq_ready`` is 0 while the
+buffer is occupied, so the sequencer can issue at most one descriptor write
+every two cycles, and none while a write waits for the residues of the
+request that used its index before.
 
 4.3 Swizzle-mode write
 ----------------------
@@ -239,9 +254,9 @@ Bits         Field         Meaning
 31:16        count         bytes to be written, a non-zero multiple of 4
 ===========  ============  =======================================================
 
-A count that is zero or not a multiple of 4 is dropped with error code 6. An
-initialization of an armed barrier is dropped with error code 5, and the
-barrier keeps its count.
+A count that is zero or not a multiple of 4 is dropped with error code 6,
+whether or not the barrier is armed. An initialization of an armed barrier is
+dropped with error code 5, and the barrier keeps its count.
 
 5. Texture returns and credits
 ==============================
@@ -261,15 +276,16 @@ When ``ret_enable`` falls, the texture pipeline must discard every bypass
 request whose return it has not sent, including requests still in the
 sampler, and must never send their returns. This keeps a return issued before
 a TSB reset from matching a descriptor written after it, because the
-generation bits restart from an undefined state. A return sent after the TSB
-has entered reset and before ``ret_enable`` falls is discarded with no error
-and no credit.
+generation bits restart from an undefined state. A return sent in the cycle
+that ends at E1 of a reset (section 10.1), after ``rst_n`` is sampled low and
+before ``ret_enable`` falls, is discarded with no error and no credit.
 
 A return's credit is owed when the return has no lane left to write: after the
 pass that leaves no residue, or when the return is dropped. The decision is
 made at the end of cycle 3 of the pass. Owed credits are returned one a cycle,
-and only in a cycle in which no residue waits in the staging queue or enters
-it, so a credit comes back in cycle 4 of its return at the earliest.
+and only in a cycle that begins with no residue in the staging queue, so a
+credit may come back in the cycle in which a residue enters the queue. A
+credit comes back in cycle 4 of its return at the earliest.
 This stops the sender while residues wait, so replays find free cycles.
 
 A return is dropped, with no lane written and no barrier decremented, when its
@@ -311,7 +327,9 @@ when its load-store port has raised its urgent request (7.3). Candidate lanes
 that are not granted form the residue.
 
 A return whose lanes use distinct rows of each bank, such as a linear return
-or a tile that the swizzle spreads over all banks, is written in one pass.
+with a base aligned to 8 bytes or a tile that the swizzle spreads over all
+banks, is written in one pass. A linear return with a base at 4 mod 8 covers
+17 words, and its first and last words fall on one raw bank in adjacent rows.
 
 6.3 Lanes on one word
 ---------------------
@@ -335,8 +353,10 @@ Every return's data is written into the staging memory at the queue's tail in
 cycle 2. The tail advances only when the pass leaves a residue, so a
 conflict-free return is never read back. The queue holds up to 64 residues,
 each with its tag and residue mask. A replay takes the oldest residue, reads
-its data from staging and its descriptor from the descriptor memory, and goes
-through cycles 0 to 6 with the residue as its candidate lanes. A replay starts
+its data from staging and its return's descriptor (section 4.2), and goes
+through cycles 0 to 6 with the residue as its candidate lanes. The descriptor
+comes from the write buffer if the return took it from there and the buffer
+still holds it, and from the descriptor memory otherwise. A replay starts
 only in a cycle with no return at the port and no return in cycle 2, whose
 staging write would take the memory's one port. One
 replay at most is in flight, from its cycle 0 to the end of its cycle 3, so
@@ -353,7 +373,9 @@ lane is eventually written.
 Conflict-free returns whose descriptors are already written run at one return
 a cycle. With one new descriptor for every return, the descriptor memory's one
 port is shared by the write and the read, and the sustained rate is one return
-every two cycles.
+every two cycles. This needs each return to come at least two cycles after its
+descriptor write. A return in the cycle after its write keeps the write in the
+buffer a cycle longer, which gives one return every three cycles.
 
 7. Load-store ports
 ===================
@@ -366,7 +388,8 @@ registered output, so a port accepts at most one request every two cycles
 (every three for a partial write without contention). A read returns ``lsu_rsp_rdata``
 with ``lsu_rsp_valid`` = 1. A write of all eight byte enables replaces the
 word. Any other write is a partial write, which reads the word and writes it
-back merged, and a write with no byte enable changes nothing. Writes give no
+back merged. A write with no byte enable changes nothing and uses no bank
+cycle, and its port is ready again two cycles after accepting it. Writes give no
 response. Requests of one port are carried out in order.
 
 ``lsu_req_ready`` is 0 while ``lsu_enable`` is 0, and the response of a read in
@@ -386,10 +409,11 @@ a row.
 --------------------
 
 A request is granted in the cycle that ends with its macro access, which is
-cycle t+2 for a request accepted in cycle t without contention. A request not
-granted by cycle t+8 raises the bank's urgent request in cycle t+8, and the
-request stays raised until the cycle after the grant. While it is raised the
-pick blocks that bank. Every request is therefore granted within 16 cycles of
+cycle t+2 for a request accepted in cycle t without contention. A read or a
+full write finishes in its grant cycle, and a partial write in the cycle of
+its merged write. A request that does not finish in cycle t+8 or earlier
+raises the bank's urgent request in cycle t+8, and the pick blocks the bank
+from cycle t+9 up to and including the cycle in which the request finishes. Every request is therefore granted within 16 cycles of
 its acceptance, and a read returns within 20 cycles.
 
 8. Barriers
@@ -432,7 +456,8 @@ the order: return, barrier, packet. The entry reported in a cycle leaves at
 the end of that cycle, before that cycle's errors enter. An error that finds
 the queue full is lost and sets an overflow flag. The flag enters the queue as
 a report of code 7 with tag 0 in the next cycle, ahead of that cycle's errors,
-and is then cleared.
+and is then cleared. The table below gives each code and its tag. A barrier
+number or packet type stands in ``seq_err_tag[3:0]``, with bits 7 to 4 at 0.
 
 =====  ==========================================  ============================
 Code   Error                                        ``seq_err_tag``
@@ -453,12 +478,25 @@ Code   Error                                        ``seq_err_tag``
 --------------
 
 ``rst_n`` is asynchronous to ``gclk`` and is synchronized inside the TSB. It
-must be held low for at least 2 cycles. Within 4 cycles of the first rising
-edge that samples it low, ``ret_enable``, ``seq_enable``, ``lsu_enable``,
-``seq_ready``, every ``lsu_req_ready`` and ``ret_credit`` are 0. They stay 0
-while ``rst_n`` is low. Counting the first rising edge that samples ``rst_n``
-high as edge 0, ``seq_enable`` and ``seq_ready`` rise at edge 2, and
-``lsu_enable`` and ``ret_enable`` at edge 2 or 3.
+must be held low for at least 2 cycles. Counting the first rising edge that
+samples it low as E0, the TSB's logic is cleared at E2 and the partitions'
+logic at E3. No port accepts a transfer while the logic behind it is in
+reset, so the outputs below are 0 from the cycle given and stay 0 while
+``rst_n`` is low.
+
+==============================================================  =======================
+Outputs                                                         0 from the cycle ending
+==============================================================  =======================
+``seq_ready``, ``seq_enable``, ``ret_enable``, ``ret_credit``   at E2
+``lsu_enable``, every ``lsu_req_ready``                         at E3
+==============================================================  =======================
+
+Work in flight goes on until its logic is cleared. ``bar_done`` and
+``seq_err_valid`` may still be 1 up to the cycle that ends at E2, for passes
+and packets accepted before the reset, and ``lsu_rsp_valid`` up to the cycle
+that ends at E3. Counting the first rising edge that samples ``rst_n`` high as
+edge 0, ``seq_enable``, ``seq_ready`` and ``ret_enable`` rise at edge 2, and
+``lsu_enable`` and every ``lsu_req_ready`` at edge 3.
 
 The reset clears every return, replay, residue, owed credit, descriptor,
 swizzle mode, barrier, error report and load-store request in flight. The
@@ -474,11 +512,14 @@ The 64 credits are issued one a cycle, starting at most 2 cycles after
 ----------------------
 
 ``pass_rst_n`` is asynchronous and synchronized in the same way, and must be
-held low for at least 2 cycles. It clears both valid stages of the bus, which
-gives ``pass_out_valid`` = 0, and lowers ``pass_enable``, both within 4 cycles
-of the first rising edge that samples it low. Counting the first
-rising edge that samples ``pass_rst_n`` high as edge 0, ``pass_enable`` rises
-at edge 2, in the first cycle in which both valid stages are out of reset. The L1 must
+held low for at least 2 cycles. Counting the first rising edge that samples it
+low as E0, ``pass_enable`` is 0 from the cycle that ends at E2, and both valid
+stages of the bus are cleared at E2. An operand sent in the cycle that ends at
+E0 or earlier leaves the bus, at the latest with ``pass_out_valid`` = 1 in the
+cycle that ends at E2. One sent in the cycle that ends at E1 is lost. Counting the
+first rising edge that samples ``pass_rst_n`` high as edge 0, ``pass_enable``
+rises at edge 2, in the first cycle in which both valid stages are out of
+reset. The L1 must
 hold ``pass_in_valid`` at 0 while ``pass_enable`` is 0, and may send an operand
 in the first cycle with ``pass_enable`` = 1. ``pass_rst_n`` has no effect on the
 rest of the TSB.
@@ -538,7 +579,8 @@ descriptor write and its own return            the return may follow one cycle
                                                after the write is accepted
 descriptor write and a return in flight        a return at the port before the
                                                write's acceptance cycle ends uses
-                                               the old descriptor
+                                               the old descriptor in every pass,
+                                               its replays included
 swizzle-mode write and a request in flight     no effect on descriptors written
                                                earlier
 tag reuse                                      allowed once the earlier request's

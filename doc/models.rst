@@ -43,6 +43,13 @@ request has completed. The texture pipeline sends each request once, in any
 order, while it holds a credit. Any error report of section 9 is therefore a
 model failure, as is any message that a state does not expect.
 
+The sequencer may also write an index with the other generation while that
+index's request is in flight, once the request's return has been sent. Only
+index 0 is written over in this way, only while index 1 holds no request, and
+index 1 then stays idle until the request written over has completed, so that
+no more than two requests are in flight. The indices are symmetric, so the
+choice of index 0 loses nothing.
+
 The sizes are given in the following table.
 
 ==========================  =====  ==================================================
@@ -80,6 +87,8 @@ is written, and a read in that cycle
 finds no stale data
 no stale return writes a word of a        assertion at every write
 completed request
+a residue that took the buffered          invariant
+descriptor finds it still buffered
 the queue drains, every credit returns,   liveness (reachable from every state)
 every barrier completes
 ========================================  ============================================
@@ -90,8 +99,11 @@ goal by clearing the state.
 2.3 Results
 -----------
 
-The shipped model explores 2,777,318 states and fires 14,682,627 rules in 104
-s on 4 threads (30 s of search, the rest proving liveness), with no error.
+The shipped model explores 3,284,602 states and fires 17,117,267 rules in 175
+s on 4 threads (54 s of search, the rest proving liveness), with no error, on
+a machine shared with other runs. With both indices written over and the
+other index in use it explores 10,267,790 states in 604 s, past the
+time-out.
 
 2.4 Left out
 ------------
@@ -100,7 +112,10 @@ Cycle timing of the pipeline, lane data values, the swizzle-mode table (a
 descriptor copies its map when written, so the map is part of the layout),
 the error queue, the two-beat intake at 8 banks, load-store writes and the
 passing bus are not modelled. All enables fall in one rule, and ``seq_ready``
-is low for the whole reset.
+is low for the whole reset. A pass is one step, so the buffer's hold for a
+return in its cycles 1 to 3 is not modelled, only the hold for waiting
+residues. Three requests in flight at once, and traffic of index 1 beside a
+request written over, are left out by the restriction of section 2.1.
 
 3. Pipeline model
 =================
@@ -174,7 +189,10 @@ cycles meet until the urgent request has held off the picks for 4 cycles.
 ------------
 
 Descriptors, barriers, the descriptor buffer and the error queue are left to
-the protocol model. Only bank 0 has a load-store port, read data is not
+the protocol model. The model reads a replay's data from staging in its cycle
+1, one cycle later than the design (rule M3), so it holds a replay back when a
+return is in cycle 1 rather than cycle 2. The staging conflict that it checks
+is the same one, a cycle later. Only bank 0 has a load-store port, read data is not
 checked, and the 8-bank two-beat intake is not modelled. Two credits limit
 the bypass traffic to about two passes in five cycles. The 16-cycle bound
 does not depend on this, because every pick after the urgent request is seen
@@ -190,14 +208,20 @@ and the RTL and testbench must follow them.
 ====  ========================================================================
 Id    Rule
 ====  ========================================================================
-M1    A replay takes the buffered descriptor when its tag index equals the
-      buffered index, as a return at the port does (counterexample C3).
+M1    Every pass of a return, its replays included, uses the descriptor that
+      the return took at the port. A return takes the buffered descriptor
+      when its tag index equals the buffered index and the descriptor
+      memory's word otherwise, and its residue records which of the two it
+      took. The buffer does not drain while a return in cycles 1 to 3 or a
+      waiting residue has the buffered index and took the memory's word. A
+      residue that took the buffer reads the memory once the buffer has
+      drained (counterexamples C3 and C10).
 M2    The staging write address of a return in cycle 2 is the tail plus one
       when the pass in cycle 3 is a return that leaves a residue. A replay in
       cycle 3 adds nothing, because its residue keeps the head entry
       (counterexample C7).
-M3    A replay reads the staging memory in its cycle 1. "No staging write
-      due" means no return in cycle 1 in the replay's start cycle.
+M3    A replay reads the staging memory in its cycle 0. "No staging write
+      due" means no return in cycle 2 in the replay's start cycle.
 M4    One replay is in flight from its cycle 0 to the end of its cycle 3. The
       next replay may start in the first one's cycle 4, after the head entry
       was updated.
@@ -205,9 +229,11 @@ M5    The owed-credit decision is made at the end of cycle 3. A credit is
       returned from the owed count and queue count as they stand at the start
       of the cycle, so a return's credit comes back in its cycle 4 at the
       earliest and can be used in its cycle 5.
-M6    ``lsu_urgent`` is a register, set at the end of the eighth cycle after
-      acceptance if the request has not been granted, and cleared at the
-      grant. The pick sees it from the ninth cycle.
+M6    ``lsu_urgent`` is a register. A request accepted in cycle t that does
+      not finish in cycle t+8 or earlier raises it in cycle t+8. A read or
+      full write finishes in its grant cycle, a partial write in the cycle of
+      its merged write. The pick blocks the bank from cycle t+9 up to and
+      including the cycle in which the request finishes.
 M7    A load-store request is granted in the cycle in which it drives the
       macro, at the earliest the second cycle after acceptance. A partial
       load-store write needs the bank free in that cycle and the next, which
@@ -218,8 +244,9 @@ M8    A bank word is partial when the granted lanes of the pass on that bank
       cover exactly one of its halves.
 M9    The texture pipeline never sends a return with ``ret_mask`` = 0
       (counterexample C4).
-M10   Returns sent after the TSB has entered reset and before ``ret_enable``
-      falls are discarded with no error and no credit.
+M10   A return sent in the cycle that ends at E1 of a reset (the first edge
+      that samples ``rst_n`` low is E0), before ``ret_enable`` falls, is
+      discarded with no error and no credit.
 ====  ========================================================================
 
 5. Counterexamples
@@ -245,16 +272,18 @@ drains its barrier early. Bench test: a TSB reset between a descriptor write
 and its return, with the sender model discarding the request, and no error 1
 or 2 after the reset.
 
-C3. Replay reads the descriptor table while the buffer holds its descriptor
-(``REPLAY_READS_TABLE``). A descriptor for index 0 is accepted into the
-buffer, its return arrives in the next cycle with a lane on a blocked bank,
-and the first free cycle starts the replay before the buffer drains. The
-replay reads the old table entry (error 1 here, error 2 or a wrong layout
-after a tag reuse). With 128 indices the port can be kept busy by returns for
-other tags until the residue is queued, so the case is real: write for tag T
-accepted in cycle t, return T at t+1 leaving a residue, returns for other
-written tags at t+2 to t+4, no return at t+5. Rule M1 fixes it. Bench test:
-that sequence, with the residue written to T's addresses and no error.
+C3. Replay reads the descriptor memory while the buffer holds its return's
+descriptor (``REPLAY_READS_TABLE``). A descriptor for index 0 is accepted into
+the buffer, its return arrives in the next cycle with a lane on a blocked
+bank, and the first free cycle starts the replay before the buffer drains. The
+replay reads the memory's entry, which the buffer has not yet written (error 1
+here, or the descriptor of an earlier request of the index). With 128 indices
+the port can be kept busy by returns for other tags until the residue is
+queued, so the case is real: write for tag T accepted in cycle t, return T at
+t+1 leaving a residue, returns for other written tags at t+2 to t+4, no return
+at t+5. Rule M1 fixes it, because the residue records that its return took the
+buffered descriptor. Bench test: that sequence, with the residue written to
+T's addresses and no error.
 
 C4. Return with no lanes after its barrier completed (``ZERO_MASK_RETURNS``).
 Barrier 0 is armed with 8 bytes (2 lanes). Index 0 is written with mask 0 and
@@ -309,6 +338,26 @@ bank 0 every 2 or 3 cycles. No two free cycles meet and the request is not
 granted in 16 cycles. With the urgent request as specified it is granted
 after 13. This is design review finding R5. Bench test: that stream, with an
 assertion of the 16-cycle bound on every port.
+
+C10. Replay reads the descriptor current at replay time
+(``REPLAY_READS_CURRENT``). Barrier 0 is armed with 2 lanes and barrier 1 with
+1. Index 0 is written for barrier 0 with lanes 0 and 1 on bank 0, rows 0 and
+1, and the buffer drains. Its return writes lane 0 and leaves lane 1 as
+residue. Index 0 is then written with the other generation for barrier 1,
+which is allowed because the tag differs, and the descriptor waits in the
+buffer. The replay of lane 1 takes the buffered descriptor, as a return at the
+port does, and meets the other generation (error 2). The design makes no
+descriptor check on a replay, so the lane would be written at its address
+under the new descriptor and counted by barrier 1, which can then complete
+before its own lane is written, and barrier 0 would never complete. Without
+the hold of rule M1 the same happens once the buffer has drained into the
+memory. Rule M1 fixes it. Bench test: descriptor 30 (tiled, 128 B pitch, base
+0x4000, barrier 11) and its return with all 32 lanes, which leaves lanes 8 to
+31 as residue, then a write of index 30 with the other generation (linear,
+base 0x5000, barrier 12) accepted in the next cycle. Lanes 8 to 31 must be
+written to the tile rows at 0x4080, 0x4100 and 0x4180, barrier 11 must
+complete after the last replay and barrier 12 after the new request's own
+return, and no error may be reported.
 
 5.1 Bench cases
 ---------------
@@ -397,7 +446,7 @@ the target.
 =====================  ============================================  ===========
 Target                 Work                                          Time
 =====================  ============================================  ===========
-``make model``         both models, then the 6 protocol and 3        about 3 min
+``make model``         both models, then the 7 protocol and 3        about 5 min
                        pipeline fault runs, outside CI
 ``make model-test``    reference model unit tests                    under 1 s
 =====================  ============================================  ===========

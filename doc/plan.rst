@@ -266,13 +266,16 @@ east-edge output budget, so a port accepts a new request at most every second
 cycle.
 
 The starvation bound of section 7.3 of the interface specification follows
-from the pipeline. A request accepted in cycle t raises ``lsu_urgent`` in
-cycle t+8, and the top registers it once before the pick, which blocks the
-bank from cycle t+9. A pass picked in cycle p holds the bank's grant slots in
-cycles p+2 and p+3, so the last pass picked before the block releases the
-bank after cycle t+11. The request is then granted by cycle t+12, and a
-partial write completes by cycle t+13, well inside the bound. A read granted
-in cycle t+12 returns in cycle t+17.
+from the pipeline. A request accepted in cycle t that has not finished by
+cycle t+8 raises ``lsu_urgent`` in cycle t+8, and the top registers it once
+before the pick, which blocks the bank from cycle t+9 up to and including the
+cycle in which the request finishes. A read or full write finishes in its
+grant cycle, a partial write in the cycle of its merged write. A pass picked
+in cycle p uses the bank in cycles p+3 and p+4 (interface specification,
+section 6.1), so the last pass picked before the block (p = t+8) frees the
+bank after cycle t+12. The request is then granted by cycle t+13, and a
+partial write completes by cycle t+14, well inside the bound. A read granted
+in cycle t+13 returns in cycle t+17.
 
 6. Barriers and errors
 ======================
@@ -312,8 +315,8 @@ Reset           Built as                             Leaves alone
 ==============  ===================================  ================================
 ``rst_n``       ``u_rst_sync``, then the             scratchpad contents, passing bus
                 synchronous reset of every top
-                register that has one, and one
-                register for each partition,
+                register that has one, and two
+                registers for each partition,
                 placed at its pins
 ``pass_rst_n``  ``u_pass_rst_sync``, then the        passing bus data bits and the
                 synchronous reset of both valid      rest of the TSB
@@ -335,19 +338,30 @@ cleared at E3. Each handshake is cleared in that one edge, because every
 valid bit, credit counter and pointer has a reset. A one-cycle pulse could be
 missed completely, since its only edge may resolve to 1.
 
-By E3 every output that the specification holds at 0 has been cleared. The
-specification allows 4 cycles, so one more register on any of these outputs
-would still meet it. Release passes the same stages. The top leaves reset at
-the second edge after the first edge that samples ``rst_n`` high, and the
-partitions one edge later. ``lsu_enable`` is registered from the partitions'
-reset registers, so it is 0 in every cycle in which a partition is still in
-reset.
+Each port's ready and enable is cleared one edge ahead of the logic behind
+it, so it is 0 in every cycle in which that logic is in reset.
+``seq_ready``, ``seq_enable``, ``ret_enable``, ``ret_credit`` and
+``pass_enable`` are cleared at E1 from the synchronizer's first stage
+(``rst_early_n``). Each partition's second register, ``partN_port_rst_n``, is
+loaded from the first stage and clears that partition's load-store readies at
+E2 through its ``port_rst_n`` pin. ``lsu_enable`` is registered from the
+synchronizer's output and the four partition reset registers, so it is 0 from
+the cycle that ends at E3 and in every cycle in which a partition is still in
+reset. The first stage drives these registers through no logic but their
+reset gate, so a metastable sample has nearly a cycle to settle, as it has on
+its way to the second stage.
+
+Release passes the same stages. The top leaves reset at the second edge after
+the first edge that samples ``rst_n`` high, and the partitions one edge later.
+The first stage releases one edge before the second, so a register cleared
+from both is released with its logic.
 
 ``pass_rst_n`` is built the same way and needs the same 2 cycles. Because its
 synchronizer holds the valid stages two cycles after the L1 releases its own
 reset, an operand sent at once would be lost. ``pass_enable`` is set by the
 first clock edge at which both valid stages leave reset, and tells the L1
-when it may send.
+when it may send. It is cleared from the first stage at E1, one edge before
+the valid stages.
 
 8. Clocks, modes and test
 =========================
@@ -611,7 +625,7 @@ top         M1 to M7        M9 straps       rails, M8 and M9 for power only, M6
 Static IR drop is limited to 2% of the supply on each rail, shared as 0.5% in
 the partition and 1.5% at the top, because the drops of the two levels add.
 The top's grid carries the current of all four partitions and its own logic
-over the 510 um height, while the partition's current spreads from M5 straps
+over its 592.4 um height, while the partition's current spreads from M5 straps
 at a 5.4 um pitch over only 130 x 110 um. Every macro is counted as active, at
 1.2 mW for a 128x64 and 3.0 mW for a 64x256. This gives 19.2 mW of macro
 power in each partition and 13.2 mW in the top's own macros.
@@ -695,11 +709,11 @@ and an output budget the time after it.
 ==========================  =======  ========  ===========================================
 Ports                       Input    Output    Derivation
 ==========================  =======  ========  ===========================================
-``bc_*``, ``rst_n``         470 ps   none      half the period, because the top drives
-                                               them from registers over up to 250 um
-``lsu_*`` inputs            470 ps   none      the top's budget, because the top passes
-                                               them straight to the partition's pins
-``lsu_req_ready``,          none     380 ps    the top's budget, for the same reason
+``bc_*``, ``rst_n``,        470 ps   none      half the period, because the top drives
+``port_rst_n``                                 them from registers over up to 250 um
+``lsu_*`` inputs            500 ps   none      the top's 470 ps and the 30 ps that the top
+                                               keeps for its pass-through wire
+``lsu_req_ready``,          none     410 ps    the top's 380 ps and the same 30 ps
 ``lsu_rsp_*``
 ``lsu_urgent``              none     470 ps    half the period, because it ends at a top
                                                register up to 250 um away

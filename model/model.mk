@@ -3,7 +3,7 @@
 # Protocol model and reference model targets
 # =============================================================================
 
-# Murphi models, outside CI (about 3 minutes on 4 threads)
+# Murphi models, outside CI (about 5 minutes on 4 threads)
 .PHONY: model
 model:
 	bash model/run_models.sh

@@ -54,6 +54,7 @@ faults=(
   "tsb_protocol SENDER_KEEPS_CREDITS  credits conserved"
   "tsb_protocol SENDER_KEEPS_REQUESTS return for an invalid descriptor"
   "tsb_protocol REPLAY_READS_TABLE    return for an invalid descriptor"
+  "tsb_protocol REPLAY_READS_CURRENT  return with a wrong generation bit"
   "tsb_protocol ZERO_MASK_RETURNS     return after its barrier completed"
   "tsb_protocol STRICT_WRITE_ORDER    earlier return overwrote a later one"
   "tsb_protocol ENTRIES=1             staging queue overflow"

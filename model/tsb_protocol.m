@@ -21,11 +21,16 @@ const
   SENDER_KEEPS_CREDITS  : false;
   SENDER_KEEPS_REQUESTS : false;
   REPLAY_READS_TABLE    : false;
+  REPLAY_READS_CURRENT  : false;
   ZERO_MASK_RETURNS     : false;
   STRICT_WRITE_ORDER    : false;
 
   -- Liveness is only meaningful once no reset is left to clear the state.
   RESETS : 1;
+
+  -- The one index that may be written with the other generation while its
+  -- request is in flight. The indices are symmetric, so one is enough.
+  REWRITTEN : 0;
 
   STALE : 0;
   OLD   : 1;
@@ -45,7 +50,8 @@ type
   -- Scratchpad word contents: which lane of which request wrote it.
   -- STALE is data of a return that no live request owns, OLD is data of a
   -- request whose barrier has completed.
-  stamp_t  : 0..1+SLOTS*LANES;
+  tag_t    : 0..2*SLOTS-1;
+  stamp_t  : 0..1+2*SLOTS*LANES;
 
   layout_t : enum { SPREAD, CLASH, MERGE };
   lanes_t  : array [lane_t] of boolean;
@@ -68,11 +74,14 @@ type
     desc  : descriptor_t;
   end;
 
+  -- buffered: the return took the buffered descriptor, and the buffer has
+  -- not drained since
   residue_t : record
-    index : slot_t;
-    gen   : boolean;
-    mask  : lanes_t;
-    live  : boolean;
+    index    : slot_t;
+    gen      : boolean;
+    mask     : lanes_t;
+    live     : boolean;
+    buffered : boolean;
   end;
 
   request_t : record
@@ -128,6 +137,7 @@ var
 
   -- sequencer and load-store reader
   launch     : array [slot_t] of launch_t;
+  previous   : array [slot_t] of launch_t;
   plan       : array [bar_t] of plan_t;
   older      : array [slot_t] of array [slot_t] of boolean;
 
@@ -152,14 +162,29 @@ begin
   return 0;
 end;
 
-function stamp(index : slot_t; lane : lane_t) : stamp_t;
+function tag_of(index : slot_t; gen : boolean) : tag_t;
 begin
-  return 2 + index*LANES + lane;
+  if gen then
+    return 2*index + 1;
+  endif;
+  return 2*index;
 end;
 
-function stamp_index(value : stamp_t) : slot_t;
+function stamp(tag : tag_t; lane : lane_t) : stamp_t;
+begin
+  return 2 + tag*LANES + lane;
+end;
+
+function stamp_tag(value : stamp_t) : tag_t;
 begin
   return (value - 2) / LANES;
+end;
+
+-- A live pass belongs to the sequencer's latest request for its index, or to
+-- the request that the index was written over while in flight.
+function is_previous(index : slot_t; gen : boolean) : boolean;
+begin
+  return previous[index].state = BUSY & previous[index].gen = gen;
 end;
 
 function lanes_in(mask : lanes_t) : units_t;
@@ -217,15 +242,37 @@ begin
   return n;
 end;
 
+-- While an overwritten request is in flight the other slots stay idle, so
+-- that no more than two requests are ever in flight.
+function usable(d : slot_t) : boolean;
+begin
+  return launch[d].state != BUSY
+         & forall e : slot_t do e = d | previous[e].state = FREE endforall;
+end;
+
 function slots_free() : units_t;
 var n : units_t;
 begin
   n := 0;
   for d : slot_t do
-    if launch[d].state != BUSY then
+    if usable(d) then
       n := n + 1;
     endif;
   endfor;
+  return n;
+end;
+
+function unwritten(request : launch_t; b : bar_t) : units_t;
+var n : units_t;
+begin
+  n := 0;
+  if request.state = BUSY & request.barrier = b then
+    for l : lane_t do
+      if request.mask[l] & !request.written[l] then
+        n := n + 1;
+      endif;
+    endfor;
+  endif;
   return n;
 end;
 
@@ -234,27 +281,49 @@ var n : units_t;
 begin
   n := 0;
   for d : slot_t do
-    if launch[d].state = BUSY & launch[d].barrier = b then
-      for l : lane_t do
-        if launch[d].mask[l] & !launch[d].written[l] then
-          n := n + 1;
-        endif;
-      endfor;
-    endif;
+    n := n + unwritten(launch[d], b) + unwritten(previous[d], b);
   endfor;
   return n;
+end;
+
+-- Free slots once index d is written. Writing over a request in flight
+-- leaves no slot free.
+function slots_after(d : slot_t) : units_t;
+begin
+  if launch[d].state = BUSY then
+    return 0;
+  endif;
+  return slots_free() - 1;
+end;
+
+-- A write never takes the tag of a request in flight. It may give an index in
+-- flight the other generation once the request's return has been sent,
+-- because error 2 would drop a return still to come.
+function writable(d : slot_t; g : boolean) : boolean;
+begin
+  if launch[d].state = BUSY then
+    return d = REWRITTEN & g != launch[d].gen & !sampler[d].fresh.present
+           & forall e : slot_t do
+               (e = d | launch[e].state != BUSY) & previous[e].state = FREE
+             endforall;
+  elsif !usable(d) then
+    return false;
+  elsif previous[d].state = BUSY then
+    return g != previous[d].gen;
+  endif;
+  return isundefined(launch[d].gen) | g != launch[d].gen;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Barrier completion and the load-store read after it
 -- -----------------------------------------------------------------------------
 
-procedure retire_stamps(d : slot_t);
+procedure retire_stamps(tag : tag_t);
 begin
   for k : bank_t do
     for r : row_t do
       if memory[k][r] >= 2 then
-        if stamp_index(memory[k][r]) = d then
+        if stamp_tag(memory[k][r]) = tag then
           memory[k][r] := OLD;
         endif;
       endif;
@@ -265,27 +334,49 @@ end;
 -- A read accepted in the bar_done cycle must return every byte the barrier
 -- counted. The data may be that of another live request on the same word,
 -- because the order of two live returns is free, but never stale data.
+procedure check_counted(request : launch_t; b : bar_t);
+begin
+  if request.state = BUSY & request.barrier = b then
+    for l : lane_t do
+      if request.mask[l] then
+        assert request.written[l] "bar_done before a counted lane was written";
+        assert memory[lane_bank(request.layout, l)][lane_row(request.layout, l)] != STALE
+          "read after bar_done returns stale data";
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure clear_launch(var request : launch_t);
+begin
+  request.state := FREE;
+  undefine request.gen;
+  undefine request.barrier;
+  undefine request.layout;
+  undefine request.mask;
+  undefine request.written;
+end;
+
 procedure barrier_done(b : bar_t);
 begin
   assert plan[b].state = CLOSED "bar_done for a barrier the sequencer is not waiting on";
 
   for d : slot_t do
-    if launch[d].state = BUSY & launch[d].barrier = b then
-      for l : lane_t do
-        if launch[d].mask[l] then
-          assert launch[d].written[l] "bar_done before a counted lane was written";
-          assert memory[lane_bank(launch[d].layout, l)][lane_row(launch[d].layout, l)] != STALE
-            "read after bar_done returns stale data";
-        endif;
-      endfor;
-    endif;
+    check_counted(launch[d], b);
+    check_counted(previous[d], b);
   endfor;
 
+  -- An overwritten request leaves no record, as a completed one does once its
+  -- index is written again.
   for d : slot_t do
     if launch[d].state = BUSY & launch[d].barrier = b then
       launch[d].state := DONE;
       undefine launch[d].written;
-      retire_stamps(d);
+      retire_stamps(tag_of(d, launch[d].gen));
+    endif;
+    if previous[d].state = BUSY & previous[d].barrier = b then
+      retire_stamps(tag_of(d, previous[d].gen));
+      clear_launch(previous[d]);
     endif;
   endfor;
   plan[b].state := IDLE;
@@ -314,18 +405,29 @@ end;
 -- -----------------------------------------------------------------------------
 
 procedure pass(index : slot_t; gen : boolean; candidates : lanes_t; live : boolean;
-               replay : boolean; blocked : banks_t);
+               replay : boolean; buffered : boolean; blocked : banks_t);
 var
-  desc     : descriptor_t;
-  grant    : lanes_t;
-  residue  : lanes_t;
-  found    : boolean;
-  win_row  : row_t;
-  left     : boolean;
-  b        : bar_t;
+  from_buffer : boolean;
+  desc        : descriptor_t;
+  grant       : lanes_t;
+  residue     : lanes_t;
+  found       : boolean;
+  win_row     : row_t;
+  left        : boolean;
+  b           : bar_t;
 begin
   -- descriptor lookup
-  if buffer.full & buffer.index = index & !(replay & REPLAY_READS_TABLE) then
+  -- A replay takes the descriptor that its return took, which is older than
+  -- the buffered one when the index was written again meanwhile.
+  if replay & !REPLAY_READS_CURRENT then
+    from_buffer := buffered;
+  else
+    from_buffer := buffer.full & buffer.index = index;
+  endif;
+  if replay & REPLAY_READS_TABLE then
+    from_buffer := false;
+  endif;
+  if from_buffer then
     desc := buffer.desc;
   else
     desc := table[index];
@@ -372,11 +474,16 @@ begin
   -- writes, ascending so the highest lane of a merge lands last
   for l : lane_t do
     if grant[l] then
-      if live then
-        assert launch[index].state = BUSY "live return for a slot the sequencer does not own";
+      if live & is_previous(index, gen) then
+        assert !previous[index].written[l] "lane written twice";
+        previous[index].written[l] := true;
+        write_word(lane_bank(desc.layout, l), lane_row(desc.layout, l), stamp(tag_of(index, gen), l), index, true);
+      elsif live then
+        assert launch[index].state = BUSY & launch[index].gen = gen
+          "live return for a slot the sequencer does not own";
         assert !launch[index].written[l] "lane written twice";
         launch[index].written[l] := true;
-        write_word(lane_bank(desc.layout, l), lane_row(desc.layout, l), stamp(index, l), index, true);
+        write_word(lane_bank(desc.layout, l), lane_row(desc.layout, l), stamp(tag_of(index, gen), l), index, true);
       else
         write_word(lane_bank(desc.layout, l), lane_row(desc.layout, l), STALE, index, false);
       endif;
@@ -404,6 +511,7 @@ begin
       queue[queued].gen := gen;
       queue[queued].mask := residue;
       queue[queued].live := live;
+      queue[queued].buffered := from_buffer;
       queued := queued + 1;
     else
       owed := owed + 1;
@@ -469,12 +577,8 @@ begin
   for d : slot_t do
     clear_request(sampler[d].fresh);
     clear_request(sampler[d].old);
-    launch[d].state := FREE;
-    undefine launch[d].gen;
-    undefine launch[d].barrier;
-    undefine launch[d].layout;
-    undefine launch[d].mask;
-    undefine launch[d].written;
+    clear_launch(launch[d]);
+    clear_launch(previous[d]);
     for e : slot_t do
       older[d][e] := false;
     endfor;
@@ -505,12 +609,11 @@ end;
 
 ruleset d : slot_t; b : bar_t; code : 0..3; layout : layout_t; g : boolean do
   rule "descriptor write"
-    phase = RUN & !buffer.full & launch[d].state != BUSY & plan[b].state = OPEN
+    phase = RUN & !buffer.full & plan[b].state = OPEN & writable(d, g)
     & lanes_in(mask_of(code)) <= plan[b].remaining
     & (code != 0 | ZERO_MASK_RETURNS)
-    & (isundefined(launch[d].gen) | g != launch[d].gen)
     & (plan[b].remaining - lanes_in(mask_of(code)) + LANES - 1) / LANES
-      + slots_needed(b) <= slots_free() - 1
+      + slots_needed(b) <= slots_after(d)
     & ((code = 2 | code = 3) | layout = SPREAD)
   ==>
   begin
@@ -518,6 +621,10 @@ ruleset d : slot_t; b : bar_t; code : 0..3; layout : layout_t; g : boolean do
       older[d][e] := false;
       older[e][d] := false;
     endfor;
+
+    if launch[d].state = BUSY then
+      previous[d] := launch[d];
+    endif;
 
     launch[d].state := BUSY;
     launch[d].gen := g;
@@ -577,7 +684,7 @@ begin
       endfor;
     endif;
   endif;
-  pass(d, request.gen, request.mask, live, false, blocked);
+  pass(d, request.gen, request.mask, live, false, false, blocked);
 end;
 
 ruleset d : slot_t; blk : block_t do
@@ -609,20 +716,30 @@ ruleset blk : block_t do
   var head : residue_t;
   begin
     head := queue[0];
-    pass(head.index, head.gen, head.mask, head.live, true, blocked_of(blk));
+    pass(head.index, head.gen, head.mask, head.live, true, head.buffered, blocked_of(blk));
   end;
 end;
 
--- Drains may come before or after replays, which covers a replay that starts
--- while the buffer still holds its own descriptor.
+-- The buffer is kept while a residue of its index waits that took the
+-- descriptor memory's word, because that residue's replays read the word. A
+-- residue that took the buffer reads the memory once the buffer has drained.
 rule "descriptor buffer drains"
   phase = RUN & buffer.full
+  & (REPLAY_READS_CURRENT
+     | !exists e : entry_t do
+          e < queued & !queue[e].buffered & queue[e].index = buffer.index
+        endexists)
 ==>
 begin
   table[buffer.index] := buffer.desc;
   buffer.full := false;
   undefine buffer.index;
   undefine buffer.desc;
+  for e : entry_t do
+    if e < queued then
+      queue[e].buffered := false;
+    endif;
+  endfor;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -677,12 +794,8 @@ begin
       clear_request(sampler[d].fresh);
       clear_request(sampler[d].old);
     endif;
-    launch[d].state := FREE;
-    undefine launch[d].gen;
-    undefine launch[d].barrier;
-    undefine launch[d].layout;
-    undefine launch[d].mask;
-    undefine launch[d].written;
+    clear_launch(launch[d]);
+    clear_launch(previous[d]);
     for e : slot_t do
       older[d][e] := false;
     endfor;
@@ -715,8 +828,14 @@ invariant "no credit lost while running"
 invariant "one staging entry per return"
   forall e : entry_t do
     forall f : entry_t do
-      (e < f & f < queued & queue[e].live & queue[f].live) -> queue[e].index != queue[f].index
+      (e < f & f < queued & queue[e].live & queue[f].live)
+      -> (queue[e].index != queue[f].index | queue[e].gen != queue[f].gen)
     endforall
+  endforall;
+
+invariant "buffered residue finds its descriptor in the buffer"
+  forall e : entry_t do
+    (e < queued & queue[e].buffered) -> (buffer.full & buffer.index = queue[e].index)
   endforall;
 
 invariant "armed barrier count matches its requests"
@@ -741,6 +860,10 @@ liveness "every barrier completes"
 
 cover "replay while the buffer holds its descriptor"
   queued > 0 & buffer.full & buffer.index = queue[0].index;
+
+cover "replay of a request whose index was written again"
+  queued > 0 & is_previous(queue[0].index, queue[0].gen)
+  & buffer.full & buffer.index = queue[0].index;
 
 cover "two residues queued"
   queued = ENTRIES;
