@@ -64,7 +64,9 @@
       "+test=passbus",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=rewrite",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

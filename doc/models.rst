@@ -382,7 +382,12 @@ C2    ``test=reset``       resets in mid-traffic           96 returns behind wri
 C3    ``test=overtake``    replay_buffered_descriptor      tiled return (4 passes) one cycle after
                                                            its write, returns of other tags up to
                                                            cycle 2 to 6, new and reused tags, data
-                                                           read back and no error report
+                                                           read back and no error report; at 16
+                                                           banks the buffer drains before these
+                                                           replays start
+C3    ``test=conflicts``   buffered_residue_chain,         the replay that reads the buffer, held
+                           rewrite_own_chain               by an older residue of the same index,
+                                                           in every staging entry
 C4    every run            sender check                    no return is sent with ``ret_mask`` = 0
 C5    ``test=lsu``         returns_on_one_word             urgent read on bank 0 at cycle 6, R1 at
                                                            14, R2 at 29 inside 30 returns, R2's
@@ -402,6 +407,12 @@ C9    ``test=lsu``         partial_write_under_partials    partial words on bank
                                                            the next request taken within 18 cycles
                                                            and a read answered within 20, on every
                                                            port of every run
+C10   ``test=rewrite``     rewrite_under_replay            index 30 written again in each cycle 0
+                                                           to 13 after its tiled return, and with
+                                                           the new return while the residue waits,
+                                                           the new words untouched until the new
+                                                           return, both barriers complete, no
+                                                           error (also in ``test=conflicts``)
 ====  ===================  ==============================  ==========================================
 
 6. Reference model

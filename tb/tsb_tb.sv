@@ -366,6 +366,14 @@ module tsb_tb;
   longint first_seq_accept    = -1;
   longint first_return_send   = -1;
   longint pass_enable_rise    = -1;
+  longint credit_log [$];
+
+  // port samples around the resets of test reset_edges, and the traffic
+  // that keeps every port busy across them
+  bit           port_record = 1'b0;
+  port_sample_t port_trace [$];
+  bit           seq_flood   = 1'b0;
+  bit           lsu_flood   = 1'b0;
 
   // tolerance after a reset for reports of work that the reset cut short
   function automatic bit near_tsb_reset(longint n);
@@ -695,22 +703,42 @@ module tsb_tb;
       rst_first_high = n;
     end
     tsb_window = rst_first_low >= 0 && (rst_low || n <= rst_first_high + RISE_EDGE);
-    if (tsb_window && n >= rst_first_low + RESET_ASSERT) begin
-      if (ret_enable !== 1'b0 || seq_enable !== 1'b0 || lsu_enable !== 1'b0 ||
-          seq_ready !== 1'b0 || lsu_req_ready !== '0 || ret_credit !== 1'b0)
-        fail($sformatf("port open in TSB reset: ret_enable %b seq_enable %b lsu_enable %b seq_ready %b lsu_req_ready %h ret_credit %b",
-                       ret_enable, seq_enable, lsu_enable, seq_ready, lsu_req_ready, ret_credit));
-    end
+
+    // Top ports are closed from edge 2 after the first low sample and
+    // load-store ports from edge 3, each until the edge at which it rises.
+    if (rst_first_low >= 0 && n >= rst_first_low + CLOSE_EDGE &&
+        (rst_low || n <= rst_first_high + RISE_EDGE) &&
+        (ret_enable !== 1'b0 || seq_enable !== 1'b0 || seq_ready !== 1'b0 || ret_credit !== 1'b0))
+      fail($sformatf("top port open in TSB reset at edge %0d after the first low sample: ret_enable %b seq_enable %b seq_ready %b ret_credit %b",
+                     n - rst_first_low, ret_enable, seq_enable, seq_ready, ret_credit));
+    if (rst_first_low >= 0 && n >= rst_first_low + LSU_CLOSE_EDGE &&
+        (rst_low || n <= rst_first_high + LSU_RISE_EDGE) &&
+        (lsu_enable !== 1'b0 || lsu_req_ready !== '0))
+      fail($sformatf("load-store port open in TSB reset at edge %0d after the first low sample: lsu_enable %b lsu_req_ready %h",
+                     n - rst_first_low, lsu_enable, lsu_req_ready));
+
+    // Work in flight may still report until its logic is cleared, and
+    // nothing after that until the ports rise.
+    if (rst_first_low >= 0 && n > rst_first_low + CLOSE_EDGE &&
+        (rst_low || n <= rst_first_high + RISE_EDGE) &&
+        (bar_done !== '0 || seq_err_valid !== 1'b0))
+      fail($sformatf("report in TSB reset at edge %0d after the first low sample: bar_done %h seq_err_valid %b",
+                     n - rst_first_low, bar_done, seq_err_valid));
+    if (rst_first_low >= 0 && n > rst_first_low + LSU_CLOSE_EDGE &&
+        (rst_low || n <= rst_first_high + LSU_RISE_EDGE) && lsu_rsp_valid !== '0)
+      fail($sformatf("load-store response in TSB reset at edge %0d after the first low sample: lsu_rsp_valid %h",
+                     n - rst_first_low, lsu_rsp_valid));
 
     // Counting the first edge that samples rst_n high as edge 0, an output
     // that rises at edge k is first sampled high at edge k + 1.
     if (!rst_low && rst_first_high >= 0) begin
-      if (n == rst_first_high + RISE_EDGE + 1 && (seq_enable !== 1'b1 || seq_ready !== 1'b1))
-        fail($sformatf("seq_enable %b and seq_ready %b not risen at edge %0d after rst_n",
-                       seq_enable, seq_ready, RISE_EDGE));
-      if (n == rst_first_high + RISE_EDGE_LATE + 1 && (ret_enable !== 1'b1 || lsu_enable !== 1'b1))
-        fail($sformatf("ret_enable %b and lsu_enable %b not risen by edge %0d after rst_n",
-                       ret_enable, lsu_enable, RISE_EDGE_LATE));
+      if (n == rst_first_high + RISE_EDGE + 1 &&
+          (seq_enable !== 1'b1 || seq_ready !== 1'b1 || ret_enable !== 1'b1))
+        fail($sformatf("seq_enable %b, seq_ready %b and ret_enable %b not risen at edge %0d after rst_n",
+                       seq_enable, seq_ready, ret_enable, RISE_EDGE));
+      if (n == rst_first_high + LSU_RISE_EDGE + 1 && (lsu_enable !== 1'b1 || lsu_req_ready !== '1))
+        fail($sformatf("lsu_enable %b and lsu_req_ready %h not risen at edge %0d after rst_n",
+                       lsu_enable, lsu_req_ready, LSU_RISE_EDGE));
     end
 
     // passing bus reset
@@ -729,14 +757,16 @@ module tsb_tb;
       prst_low        = 1'b0;
       prst_first_high = n;
     end
-    // Both outputs are 0 from the fourth edge after the first low sample,
-    // and pass_enable rises at edge 2 after the first high sample.
+    // pass_enable is 0 from edge 2 after the first low sample, the valid
+    // stages are cleared at edge 2, and pass_enable rises at edge 2 after the
+    // first high sample.
     pass_window = prst_first_low >= 0 && (prst_low || n <= prst_first_high + RISE_EDGE);
-    if (pass_window && n >= prst_first_low + RESET_ASSERT) begin
-      if (pass_enable !== 1'b0 || pass_out_valid !== 1'b0)
-        fail($sformatf("passing bus open in its reset: pass_enable %b pass_out_valid %b",
-                       pass_enable, pass_out_valid));
-    end
+    if (pass_window && n >= prst_first_low + CLOSE_EDGE && pass_enable !== 1'b0)
+      fail($sformatf("pass_enable %b at edge %0d after the first low sample of pass_rst_n",
+                     pass_enable, n - prst_first_low));
+    if (pass_window && n > prst_first_low + CLOSE_EDGE && pass_out_valid !== 1'b0)
+      fail($sformatf("pass_out_valid %b at edge %0d after the first low sample of pass_rst_n",
+                     pass_out_valid, n - prst_first_low));
     if (!prst_low && prst_first_high >= 0 && n == prst_first_high + RISE_EDGE + 1 &&
         pass_enable !== 1'b1)
       fail($sformatf("pass_enable %b not risen at edge %0d after pass_rst_n", pass_enable,
@@ -807,6 +837,8 @@ module tsb_tb;
     done_item_t item;
     for (int b = 0; b < BARRIERS; b++) begin
       if (bar_done[b] === 1'b1) begin
+        if (trace)
+          $display("cycle %0d: bar_done[%0d]", n, b);
         if (done_expected[b].size() > 0) begin
           item = done_expected[b].pop_front();
           if (n < item.earliest)
@@ -941,6 +973,8 @@ module tsb_tb;
     return_queue.delete(return_pick);
     if (item.mask == '0)
       fail($sformatf("texture sender sent tag %h with ret_mask = 0", item.tag));
+    if (trace)
+      $display("cycle %0d: return tag %h mask %h", n, item.tag, item.mask);
     if (item.at_cycle >= 0 && n != item.at_cycle)
       timing_misses++;
     credits_held--;
@@ -968,6 +1002,8 @@ module tsb_tb;
       return;
     item = packet_queue.pop_front();
     packet_accepted_at[item.id] = n;
+    if (trace)
+      $display("cycle %0d: packet type %0d accepted", n, item.data[127:124]);
     if (item.at_cycle >= 0 && n != item.at_cycle)
       timing_misses++;
     if (first_seq_accept < 0)
@@ -1081,6 +1117,9 @@ module tsb_tb;
     if (ret_credit === 1'b1 && ret_enable === 1'b1) begin
       credits_held++;
       credits_since_rise++;
+      credit_log.push_back(n);
+      if (trace)
+        $display("cycle %0d: credit", n);
       if (first_credit_edge < 0) begin
         first_credit_edge = n;
         if (n > ret_enable_rise + CREDIT_START)
@@ -1121,7 +1160,8 @@ module tsb_tb;
         else
           fail("passing bus operand lost");
       end
-      if (pass_enable === 1'b0 && pass_out_valid === 1'b1)
+      // operands sent before pass_enable fell may still leave in its reset
+      if (pass_enable === 1'b0 && pass_out_valid === 1'b1 && !pass_window)
         fail("pass_out_valid while pass_enable is 0");
     end
 
@@ -1159,11 +1199,11 @@ module tsb_tb;
       return;
     dones    = 0;
     lsu_busy = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BARRIERS; b++)
       dones += done_expected[b].size();
+    for (int b = 0; b < BANKS; b++)
       if (lsu_queue[b].size() > 0 || lsu_expected[b].size() > 0)
         lsu_busy = 1'b1;
-    end
     busy = return_queue.size() > 0 || packet_queue.size() > 0 || lsu_busy ||
            credits_held != CREDITS || dones > 0 ||
            expected_errors() > 0;
@@ -1200,9 +1240,30 @@ module tsb_tb;
     end
   endfunction
 
+  function automatic void record_ports(longint n);
+    port_sample_t sample;
+    sample.edge_number    = n;
+    sample.rst_n          = rst_n;
+    sample.pass_rst_n     = pass_rst_n;
+    sample.seq_valid      = seq_valid;
+    sample.seq_ready      = seq_ready;
+    sample.seq_enable     = seq_enable;
+    sample.ret_enable     = ret_enable;
+    sample.ret_credit     = ret_credit;
+    sample.lsu_enable     = lsu_enable;
+    sample.lsu_req_valid  = lsu_req_valid;
+    sample.lsu_req_ready  = lsu_req_ready;
+    sample.pass_enable    = pass_enable;
+    sample.pass_in_valid  = pass_in_valid;
+    sample.pass_out_valid = pass_out_valid;
+    port_trace.push_back(sample);
+  endfunction
+
   // Nothing is judged before the first reset of each domain has acted,
   // because the start state may be random.
   always @(posedge gclk) begin : monitor
+    if (port_record)
+      record_ports(cycle);
     sample_resets(cycle);
     if (rst_first_low >= 0 && cycle >= first_tsb_reset + RESET_ASSERT) begin
       sample_enables(cycle);
@@ -1304,7 +1365,21 @@ module tsb_tb;
     end
   endfunction
 
+  // A packet on the sequencer port and a full write on every load-store
+  // port in every cycle. The packet rewrites the last swizzle mode with the
+  // plain map that it holds after a reset, so that it changes nothing.
+  function automatic void top_up_floods();
+    if (seq_flood && packet_queue.size() < 2)
+      void'(push_packet(swizzle_packet(random_filler(), MODES - 1, MAP_PLAIN)));
+    if (lsu_flood)
+      for (int b = 0; b < BANKS; b++)
+        if (lsu_queue[b].size() < 2)
+          push_lsu(b, 1'b1, LSU_FIRST_ROW + random_below(ROWS - LSU_FIRST_ROW),
+                   {random32(), random32()});
+  endfunction
+
   always @(negedge gclk) begin : driver
+    top_up_floods();
     drive_return(cycle);
     drive_packet(cycle);
     drive_lsu(cycle);
@@ -1340,6 +1415,13 @@ module tsb_tb;
     tag_generation[index] = generation;
     return push_packet(descriptor_packet(random_filler(), index, generation, barrier, mode,
                                          tiled, pitch, address), -1, 0, at_cycle);
+  endfunction
+
+  // A packet queued behind a descriptor write, which the sequencer takes
+  // when seq_ready returns. It writes mode 0 with the plain map that the mode
+  // always holds.
+  function automatic int push_probe();
+    return push_packet(swizzle_packet(random_filler(), MODE_PLAIN, MAP_PLAIN));
   endfunction
 
   function automatic int write_mode(int mode, logic [15:0] bank_map);
@@ -1417,12 +1499,10 @@ module tsb_tb;
     @(negedge gclk);
   endtask
 
-  // Reset pulse starting at a random point of a cycle, low for whole cycles
-  task automatic pulse_reset(bit tsb, bit pass, int length);
-    real phase;
-    @(posedge gclk);
-    phase = (0.15 + 0.7 * real'(random_below(1000)) / 1000.0) * period_ns;
-    #(phase);
+  // Reset pulse starting at a fraction of a cycle after the next rising
+  // edge and low for whole cycles, so that no edge samples it in doubt.
+  task automatic hold_reset(bit tsb, bit pass, int length, real fraction);
+    #(fraction * period_ns);
     if (tsb)
       rst_n = 1'b0;
     if (pass)
@@ -1432,6 +1512,16 @@ module tsb_tb;
       rst_n = 1'b1;
     if (pass)
       pass_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reset_at(bit tsb, bit pass, int length, real fraction);
+    @(posedge gclk);
+    hold_reset(tsb, pass, length, fraction);
+  endtask
+
+  task automatic pulse_reset(bit tsb, bit pass, int length);
+    @(posedge gclk);
+    hold_reset(tsb, pass, length, 0.15 + 0.7 * real'(random_below(1000)) / 1000.0);
   endtask
 
   task automatic wait_ports_open(string step, int timeout = 400);
@@ -1465,6 +1555,13 @@ module tsb_tb;
         push_lsu(b, 1'b1, r, {random32(), random32()});
     wait_idle("prefill", 20000);
     lsu_quiet = 1'b0;
+  endtask
+
+  task automatic write_rows(int first_row, int last_row);
+    for (int r = first_row; r <= last_row; r++)
+      for (int b = 0; b < BANKS; b++)
+        push_lsu(b, 1'b1, r, {random32(), random32()});
+    wait_idle("row writes");
   endtask
 
   task automatic scan_rows(int first_row, int last_row);
@@ -1850,6 +1947,11 @@ module tsb_tb;
 
     swizzle_under_residue();
     read_during_replay();
+    pick_pairs();
+    rewrites_under_replay(1'b0);
+    rewrite_chain(STAGE_ENTRIES + 2);
+    rewrite_own_chain(STAGE_ENTRIES + 2);
+    buffered_residue_chain(STAGE_ENTRIES + 2);
 
     // conflicting returns behind their own descriptor writes
     run_returns(128, (1 << KIND_TILE_CONFLICT) | (1 << KIND_LINEAR_PARTIAL) |
@@ -1908,6 +2010,60 @@ module tsb_tb;
     push_return({1'b1, 7'd50}, '1, random_lanes());
     wait_idle("replay read");
     slot_next = (slot + 4) % LSU_FIRST_SLOT;
+  endtask
+
+  // Lane pairs on one bank. Tiles at a pitch of one bank row put tile row r
+  // on row r of a block, and the modes below XOR row bit 0 or 1 into bank
+  // bit 0 or 1. For every lane i and every lower lane j that one of them
+  // puts on the bank of i, a return with lanes i and j: j wins the first
+  // pick and i must win a later one, in which j is no longer a candidate.
+  // Where the two lanes share a word, lane i alone must win its bank.
+  localparam int PAIR_FIRST_MODE = 7;
+  localparam int PAIR_MODES      = 9;
+
+  task automatic pick_pairs();
+    logic [15:0] maps [PAIR_MODES];
+    layout_t     layouts [$];
+    layout_t     layout;
+    int          pitch;
+    int          base;
+    int          lane_half;
+    int          other_half;
+    bit          found;
+    pitch = BANK_BITS + 3;
+    for (int m = 0; m < PAIR_MODES; m++) begin
+      maps[m] = MAP_PLAIN;
+      if (m / 3 < 2)
+        maps[m][3:0] = 4'(m / 3);
+      if (m % 3 < 2)
+        maps[m][7:4] = 4'(m % 3);
+      void'(write_mode(PAIR_FIRST_MODE + m, maps[m]));
+    end
+    wait_idle("pair modes");
+
+    for (int i = 1; i < LANES; i++)
+      for (int j = 0; j < i; j++) begin
+        base  = take_block() * 128;
+        found = 1'b0;
+        for (int m = 0; m < PAIR_MODES && !found; m++) begin
+          lane_half  = half_index(lane_address(1'b1, 4'(pitch), 16'(base), i), maps[m]);
+          other_half = half_index(lane_address(1'b1, 4'(pitch), 16'(base), j), maps[m]);
+          if (half_bank(lane_half) == half_bank(other_half)) begin
+            found              = 1'b1;
+            layout.tiled       = 1'b1;
+            layout.pitch       = pitch;
+            layout.mode        = PAIR_FIRST_MODE + m;
+            layout.base        = base;
+            layout.single_pass = 1'b0;
+            layout.mask        = 32'd1 << i;
+            if (half_row(lane_half) != half_row(other_half))
+              layout.mask[j] = 1'b1;
+            layouts.push_back(layout);
+          end
+        end
+      end
+    run_layouts(layouts, 1'b0);
+    wait_idle("lane pairs on one bank");
   endtask
 
   // ===========================================================================
@@ -2593,6 +2749,7 @@ module tsb_tb;
     replay_buffered_descriptor();
     residues_back_to_back();
     replay_keeps_head();
+    buffer_drain();
 
     // descriptor writes at the sequencer's full rate, each return right behind
     run_returns(128, (1 << KIND_LINEAR_FULL) | (1 << KIND_TILE_SWIZZLED), 0, 1'b0);
@@ -2698,6 +2855,336 @@ module tsb_tb;
       check_timing("replay keeping the head");
       scan_rows(block, block + 1);
       scan_rows(first_slot, third_slot);
+    end
+  endtask
+
+  // The packet behind a descriptor write is taken in the cycle after the
+  // buffer drains. The buffer drains in the first cycle with no return at
+  // the port and no replay starting, and not while a return of the written
+  // index that took the descriptor memory's word is in cycles 1 to 3. The
+  // returns come at cycles counted from the write: old (the index with the
+  // earlier generation), own (the new generation) and others (another
+  // index, one a cycle from cycle 1).
+  localparam int DRAIN_INDEX   = 33;
+  localparam int DRAIN_OTHER   = 34;
+  localparam int DRAIN_OLD_BAR = 13;
+  localparam int DRAIN_NEW_BAR = 14;
+  localparam int DRAIN_OTH_BAR = 15;
+  localparam int NO_RETURN     = -100;
+
+  task automatic drain_case(int old_at, int own_at, int others, int expected);
+    bit         generation;
+    int         probe;
+    longint     start;
+    string      step;
+    step = $sformatf("buffer drain with old return at %0d, own at %0d, %0d others", old_at,
+                     own_at, others);
+    generation = !tag_generation[DRAIN_INDEX];
+    if (old_at != NO_RETURN)
+      void'(arm(DRAIN_OLD_BAR, 128));
+    if (own_at != NO_RETURN)
+      void'(arm(DRAIN_NEW_BAR, 128));
+    if (others > 0)
+      void'(arm(DRAIN_OTH_BAR, 128 * others));
+    void'(write_descriptor(DRAIN_INDEX, generation, DRAIN_OLD_BAR, MODE_PLAIN, 1'b0, 0,
+                           take_slot() * 128));
+    for (int j = 0; j < others; j++)
+      void'(write_descriptor(DRAIN_OTHER + j, !tag_generation[DRAIN_OTHER + j], DRAIN_OTH_BAR,
+                             MODE_PLAIN, 1'b0, 0, take_slot() * 128));
+    wait_idle("buffer drain setup", 400);
+
+    start = cycle + 6;
+    if (old_at != NO_RETURN)
+      push_return({generation, 7'(DRAIN_INDEX)}, '1, random_lanes(), -1, 1, start + old_at);
+    void'(write_descriptor(DRAIN_INDEX, !generation, DRAIN_NEW_BAR, MODE_PLAIN, 1'b0, 0,
+                           take_slot() * 128, start));
+    probe = push_probe();
+    if (own_at != NO_RETURN)
+      push_return({!generation, 7'(DRAIN_INDEX)}, '1, random_lanes(), -1, 1, start + own_at);
+    for (int j = 0; j < others; j++)
+      push_return({tag_generation[DRAIN_OTHER + j], 7'(DRAIN_OTHER + j)}, '1, random_lanes(),
+                  -1, 1, start + 1 + j);
+    wait_idle(step, 400);
+    check_timing(step);
+    if (packet_accepted_at[probe] != start + expected)
+      fail($sformatf("%s: packet behind the write accepted at cycle %0d, expected at %0d", step,
+                     packet_accepted_at[probe] - start, expected));
+  endtask
+
+  task automatic buffer_drain();
+    drain_case(NO_RETURN, NO_RETURN, 0, 2);
+    drain_case(NO_RETURN, 1, 0, 3);
+    drain_case(NO_RETURN, 2, 0, 2);
+    drain_case(NO_RETURN, NO_RETURN, 2, 4);
+    drain_case(-3, NO_RETURN, 0, 2);
+    drain_case(-2, NO_RETURN, 0, 3);
+    drain_case(-1, NO_RETURN, 0, 4);
+    drain_case(0, NO_RETURN, 0, 5);
+    drain_case(0, 1, 0, 5);
+  endtask
+
+  // ===========================================================================
+  // Test: descriptor rewritten while its return is replayed
+  // ===========================================================================
+  // Index 30 holds a tile at a 128-byte pitch, whose four lane rows fall on
+  // four rows of banks 0 to 3, so its return at cycle 0 leaves lanes 8 to 31
+  // to three replays. The index is written again with the other generation
+  // at cycle write_at, and every replay must keep the descriptor that the
+  // return used. The new request's return comes at cycle new_at, or after
+  // the old barrier has completed when new_at is negative.
+  localparam int REWRITE_INDEX    = 30;
+  localparam int REWRITE_OLD_BAR  = 11;
+  localparam int REWRITE_NEW_BAR  = 12;
+  localparam int REWRITE_OLD_BASE = 'h4000;
+  localparam int REWRITE_NEW_BASE = 'h5000;
+
+  // At 16 banks the replays start in cycles 4, 8 and 12. The last one
+  // completes the barrier in its cycle 5 and returns the credit in its
+  // cycle 4. The write waits in the buffer until the residue has left the
+  // queue at the end of cycle 15.
+  localparam int REWRITE_DONE     = 17;
+  localparam int REWRITE_CREDIT   = 16;
+  localparam int REWRITE_DRAIN    = 16;
+
+  task automatic rewrite_under_replay(int write_at, int new_at);
+    bit         generation;
+    logic [7:0] old_tag;
+    logic [7:0] new_tag;
+    int         old_first;
+    int         old_last;
+    int         new_first;
+    int         new_last;
+    int         probe;
+    longint     start;
+    string      step;
+    step = $sformatf("descriptor rewritten at cycle %0d", write_at);
+    if (new_at >= 0)
+      step = $sformatf("%s, new return at cycle %0d", step, new_at);
+    old_first = address_row(REWRITE_OLD_BASE);
+    old_last  = address_row(REWRITE_OLD_BASE + 3 * 128 + 31);
+    new_first = address_row(REWRITE_NEW_BASE);
+    new_last  = address_row(REWRITE_NEW_BASE + 127);
+
+    // fresh contents, both barriers armed, the old descriptor in the table
+    write_rows(old_first, old_last);
+    write_rows(new_first, new_last);
+    generation = !tag_generation[REWRITE_INDEX];
+    old_tag    = {generation, 7'(REWRITE_INDEX)};
+    new_tag    = {!generation, 7'(REWRITE_INDEX)};
+    void'(arm(REWRITE_OLD_BAR, 128));
+    void'(arm(REWRITE_NEW_BAR, 128));
+    void'(write_descriptor(REWRITE_INDEX, generation, REWRITE_OLD_BAR, MODE_PLAIN, 1'b1, 7,
+                           REWRITE_OLD_BASE));
+    wait_idle("rewrite setup", 400);
+
+    start = cycle + 4;
+    credit_log.delete();
+    push_return(old_tag, '1, random_lanes(), -1, 1, start);
+    void'(write_descriptor(REWRITE_INDEX, !generation, REWRITE_NEW_BAR, MODE_PLAIN, 1'b0, 0,
+                           REWRITE_NEW_BASE, start + write_at));
+    probe = push_probe();
+    if (new_at >= 0)
+      push_return(new_tag, '1, random_lanes(), -1, 1, start + new_at, 1'b1);
+    wait_idle(step, 400);
+    check_timing(step);
+    if (done_edge[REWRITE_OLD_BAR] < start)
+      fail($sformatf("%s: no bar_done[%0d]", step, REWRITE_OLD_BAR));
+    else if (BANKS == 16 && new_at < 0) begin
+      if (packet_accepted_at[probe] != start + REWRITE_DRAIN + 1)
+        fail($sformatf("%s: packet behind the write accepted at cycle %0d, expected at %0d",
+                       step, packet_accepted_at[probe] - start, REWRITE_DRAIN + 1));
+      if (done_edge[REWRITE_OLD_BAR] != start + REWRITE_DONE)
+        fail($sformatf("%s: bar_done[%0d] at cycle %0d, expected at %0d", step, REWRITE_OLD_BAR,
+                       done_edge[REWRITE_OLD_BAR] - start, REWRITE_DONE));
+      if (credit_log.size() != 1 || credit_log[0] != start + REWRITE_CREDIT)
+        fail($sformatf("%s: %0d credits, the first at cycle %0d, expected one at %0d", step,
+                       credit_log.size(), credit_log.size() > 0 ? credit_log[0] - start : -1,
+                       REWRITE_CREDIT));
+    end
+
+    // The new request's words are untouched until its own return, which
+    // drains the whole count of its barrier with no underflow.
+    if (new_at < 0) begin
+      scan_rows(new_first, new_last);
+      push_return(new_tag, '1, random_lanes(), -1, 1, -1, 1'b1);
+      wait_idle({step, ", new return"}, 400);
+    end
+    scan_rows(old_first, old_last);
+    scan_rows(new_first, new_last);
+  endtask
+
+  task automatic rewrites_under_replay(bit all_cycles);
+    // the write accepted in the return's own cycle and in each later one
+    for (int write_at = 0; write_at <= 13; write_at++)
+      if (all_cycles || write_at <= 2 || write_at == 8 || write_at == 12)
+        rewrite_under_replay(write_at, -1);
+
+    // the new request's return while the old residue still waits
+    for (int write_at = 0; write_at <= 10; write_at += all_cycles ? 1 : 5)
+      rewrite_under_replay(write_at, write_at + 1 < SEND_GAP ? SEND_GAP : write_at + 1);
+    rewrite_under_replay(1, 6);
+    rewrite_under_replay(1, 11);
+  endtask
+
+  // The rewrite above chained, with both layouts tiled, so that the new
+  // request of each round is the old one of the next. Each round queues one
+  // residue, which moves the queue tail by one entry, so 64 rounds place a
+  // residue that must keep the descriptor memory's word in every entry.
+  task automatic rewrite_chain(int rounds);
+    int         bases    [2] = '{REWRITE_OLD_BASE, REWRITE_NEW_BASE};
+    int         barriers [2] = '{REWRITE_OLD_BAR, REWRITE_NEW_BAR};
+    bit         generation;
+    int         now;
+    int         next;
+    longint     start;
+    string      step;
+    generation = !tag_generation[REWRITE_INDEX];
+    void'(arm(barriers[0], 128));
+    void'(write_descriptor(REWRITE_INDEX, generation, barriers[0], MODE_PLAIN, 1'b1, 7,
+                           bases[0]));
+    wait_idle("rewrite chain setup", 400);
+
+    for (int round = 0; round < rounds; round++) begin
+      now  = round % 2;
+      next = 1 - now;
+      step = $sformatf("rewrite chain round %0d", round);
+      void'(arm(barriers[next], 128));
+      start = cycle + 4;
+      push_return({generation, 7'(REWRITE_INDEX)}, '1, random_lanes(), -1, 1, start);
+      void'(write_descriptor(REWRITE_INDEX, !generation, barriers[next], MODE_PLAIN, 1'b1, 7,
+                             bases[next], start + 1));
+      wait_idle(step, 400);
+      check_timing(step);
+      if (done_edge[barriers[now]] < start)
+        fail($sformatf("%s: no bar_done[%0d]", step, barriers[now]));
+      else if (BANKS == 16 && done_edge[barriers[now]] != start + REWRITE_DONE)
+        fail($sformatf("%s: bar_done[%0d] at cycle %0d, expected at %0d", step, barriers[now],
+                       done_edge[barriers[now]] - start, REWRITE_DONE));
+      generation = !generation;
+    end
+
+    push_return({generation, 7'(REWRITE_INDEX)}, '1, random_lanes());
+    wait_idle("rewrite chain end", 400);
+    for (int k = 0; k < 2; k++)
+      scan_rows(address_row(bases[k]), address_row(bases[k] + 3 * 128 + 31));
+  endtask
+
+  // The rewrite with the new request's return two cycles after the old
+  // one, both tiled. The new return takes the buffered descriptor and its
+  // residue queues behind the old one, and the buffer cannot drain before
+  // the old residue has left the queue, so the new residue's first replay
+  // reads the buffer. Each round queues two residues, and one round without
+  // the new return moves the new residue onto the other entries.
+  localparam int OWN_OLD_DONE = 18;
+  localparam int OWN_NEW_DONE = 30;
+  localparam int OWN_CREDIT   = 29;
+
+  task automatic rewrite_own_chain(int rounds);
+    bit         generation;
+    bit         own;
+    longint     start;
+    string      step;
+    for (int round = 0; round < rounds; round++) begin
+      own        = round != rounds / 2;
+      step       = $sformatf("rewrite with its own return, round %0d", round);
+      generation = !tag_generation[REWRITE_INDEX];
+      void'(arm(REWRITE_OLD_BAR, 128));
+      if (own)
+        void'(arm(REWRITE_NEW_BAR, 128));
+      void'(write_descriptor(REWRITE_INDEX, generation, REWRITE_OLD_BAR, MODE_PLAIN, 1'b1, 7,
+                             REWRITE_OLD_BASE));
+      wait_idle("rewrite setup", 400);
+
+      start = cycle + 4;
+      credit_log.delete();
+      push_return({generation, 7'(REWRITE_INDEX)}, '1, random_lanes(), -1, 1, start);
+      if (own) begin
+        void'(write_descriptor(REWRITE_INDEX, !generation, REWRITE_NEW_BAR, MODE_PLAIN, 1'b1, 7,
+                               REWRITE_NEW_BASE, start + 1));
+        push_return({!generation, 7'(REWRITE_INDEX)}, '1, random_lanes(), -1, 1, start + 2);
+      end
+      wait_idle(step, 400);
+      check_timing(step);
+      if (done_edge[REWRITE_OLD_BAR] < start || own && done_edge[REWRITE_NEW_BAR] < start)
+        fail($sformatf("%s: bar_done[%0d] at %0d, bar_done[%0d] at %0d", step, REWRITE_OLD_BAR,
+                       done_edge[REWRITE_OLD_BAR] - start, REWRITE_NEW_BAR,
+                       done_edge[REWRITE_NEW_BAR] - start));
+      else if (BANKS == 16 && own) begin
+        if (done_edge[REWRITE_OLD_BAR] != start + OWN_OLD_DONE ||
+            done_edge[REWRITE_NEW_BAR] != start + OWN_NEW_DONE)
+          fail($sformatf("%s: bar_done[%0d] at cycle %0d and bar_done[%0d] at %0d, expected at %0d and %0d",
+                         step, REWRITE_OLD_BAR, done_edge[REWRITE_OLD_BAR] - start,
+                         REWRITE_NEW_BAR, done_edge[REWRITE_NEW_BAR] - start, OWN_OLD_DONE,
+                         OWN_NEW_DONE));
+        if (credit_log.size() != 2 || credit_log[0] != start + OWN_CREDIT ||
+            credit_log[1] != start + OWN_CREDIT + 1)
+          fail($sformatf("%s: %0d credits, the first at cycle %0d, expected two from %0d", step,
+                         credit_log.size(), credit_log.size() > 0 ? credit_log[0] - start : -1,
+                         OWN_CREDIT));
+      end
+    end
+    scan_rows(address_row(REWRITE_OLD_BASE), address_row(REWRITE_OLD_BASE + 3 * 128 + 31));
+    scan_rows(address_row(REWRITE_NEW_BASE), address_row(REWRITE_NEW_BASE + 3 * 128 + 31));
+  endtask
+
+  // Counterexample C3 in every staging entry. A tile returns one cycle
+  // after its descriptor write, and returns of other tags hold the port
+  // until its residue is queued, so the residue takes the buffered
+  // descriptor and the buffer still holds it at the replay. The other tags
+  // keep their descriptors and get their barrier armed again each round.
+  localparam int BUFFERED_INDEX = 31;
+  localparam int FILLER_INDEX   = 32;
+  localparam int FILLER_BAR     = 13;
+  localparam int BUFFERED_BAR   = 14;
+
+  task automatic buffered_residue_chain(int rounds);
+    int     fillers;
+    int     base;
+    bit     generation;
+    longint start;
+    string  step;
+    fillers = BANKS == 16 ? 5 : 3;
+    for (int f = 0; f < fillers; f++)
+      void'(write_descriptor(FILLER_INDEX + f, !tag_generation[FILLER_INDEX + f], FILLER_BAR,
+                             MODE_PLAIN, 1'b0, 0, (LSU_FIRST_SLOT - 8 + f) * 128));
+    wait_idle("buffered residue setup", 400);
+
+    for (int round = 0; round < rounds; round++) begin
+      step       = $sformatf("buffered residue round %0d", round);
+      base       = REWRITE_OLD_BASE + (round % 2) * (REWRITE_NEW_BASE - REWRITE_OLD_BASE);
+      generation = !tag_generation[BUFFERED_INDEX];
+      void'(arm(FILLER_BAR, 128 * fillers));
+      void'(arm(BUFFERED_BAR, 128));
+      start = cycle + 4;
+      void'(write_descriptor(BUFFERED_INDEX, generation, BUFFERED_BAR, MODE_PLAIN, 1'b1, 7, base,
+                             start));
+      push_return({generation, 7'(BUFFERED_INDEX)}, '1, random_lanes(), -1, 1, start + 1);
+      for (int f = 0; f < fillers; f++)
+        push_return({tag_generation[FILLER_INDEX + f], 7'(FILLER_INDEX + f)}, '1,
+                    random_lanes(), -1, 1, start + 1 + SEND_GAP * (f + 1));
+      wait_idle(step, 400);
+      check_timing(step);
+    end
+    for (int k = 0; k < 2; k++) begin
+      base = REWRITE_OLD_BASE + k * (REWRITE_NEW_BASE - REWRITE_OLD_BASE);
+      scan_rows(address_row(base), address_row(base + 3 * 128 + 31));
+    end
+  endtask
+
+  // +write_at and +new_at run one case alone
+  task automatic test_rewrite();
+    int write_at;
+    int new_at;
+    power_up(8);
+    new_at = -1;
+    void'($value$plusargs("new_at=%d", new_at));
+    if ($value$plusargs("write_at=%d", write_at))
+      rewrite_under_replay(write_at, new_at);
+    else begin
+      rewrites_under_replay(1'b1);
+      rewrite_chain(STAGE_ENTRIES + 2);
+      rewrite_own_chain(STAGE_ENTRIES + 2);
+      buffered_residue_chain(STAGE_ENTRIES + 2);
     end
   endtask
 
@@ -2901,9 +3388,142 @@ module tsb_tb;
       wait_idle($sformatf("reuse after reset %0d", i));
       setup_modes();
     end
-    pass_traffic = 1'b0;
+    reset_edges();
     $display("FIGURE tsb_resets %0d", tsb_resets);
     scan_rows(0, ROWS - 1);
+  endtask
+
+  // ===========================================================================
+  // Test: port edges around short resets
+  // ===========================================================================
+  // Checks the samples recorded around one pulse of rst_n (tsb) or of
+  // pass_rst_n. Edges are counted from the first edge that samples the
+  // reset low and from the first that samples it high.
+  function automatic void check_reset_edges(string step, bit tsb, int length);
+    port_sample_t sample;
+    longint       low_edge;
+    longint       high_edge;
+    longint       from_low;
+    longint       from_high;
+    logic         level;
+    logic         sent_at_low;
+    string        problems [$];
+    low_edge  = -1;
+    high_edge = -1;
+    foreach (port_trace[i]) begin
+      level = tsb ? port_trace[i].rst_n : port_trace[i].pass_rst_n;
+      if (low_edge < 0 && level === 1'b0)
+        low_edge = port_trace[i].edge_number;
+      else if (low_edge >= 0 && high_edge < 0 && level === 1'b1)
+        high_edge = port_trace[i].edge_number;
+    end
+    foreach (port_trace[i])
+      if (port_trace[i].edge_number == low_edge)
+        sent_at_low = port_trace[i].pass_in_valid;
+    if (low_edge < 0 || high_edge < 0 || high_edge - low_edge != length) begin
+      fail($sformatf("%s: reset sampled low from edge %0d to %0d, expected %0d edges", step,
+                     low_edge, high_edge, length));
+      return;
+    end
+
+    foreach (port_trace[i]) begin
+      sample    = port_trace[i];
+      from_low  = sample.edge_number - low_edge;
+      from_high = sample.edge_number - high_edge;
+      if (trace)
+        $display("%s edge %0d: reset %b seq %b%b%b ret %b%b lsu %b %h %h pass %b%b%b", step,
+                 from_low, tsb ? sample.rst_n : sample.pass_rst_n, sample.seq_valid,
+                 sample.seq_ready, sample.seq_enable, sample.ret_enable, sample.ret_credit,
+                 sample.lsu_enable, sample.lsu_req_valid, sample.lsu_req_ready,
+                 sample.pass_enable, sample.pass_in_valid, sample.pass_out_valid);
+      if (tsb) begin
+        if (from_low == CLOSE_EDGE && sample.seq_valid === 1'b1 && sample.seq_ready === 1'b1)
+          problems.push_back($sformatf("packet accepted at edge %0d", CLOSE_EDGE));
+        if (from_low == LSU_CLOSE_EDGE && (sample.lsu_req_valid & sample.lsu_req_ready) != '0)
+          problems.push_back($sformatf("load-store requests %h accepted at edge %0d",
+                                       sample.lsu_req_valid & sample.lsu_req_ready,
+                                       LSU_CLOSE_EDGE));
+        if (from_low >= CLOSE_EDGE && from_high <= RISE_EDGE &&
+            {sample.seq_ready, sample.seq_enable, sample.ret_enable, sample.ret_credit} !== 4'b0000)
+          problems.push_back($sformatf("edge %0d after the first low sample: seq_ready %b seq_enable %b ret_enable %b ret_credit %b",
+                                       from_low, sample.seq_ready, sample.seq_enable,
+                                       sample.ret_enable, sample.ret_credit));
+        if (from_low >= LSU_CLOSE_EDGE && from_high <= LSU_RISE_EDGE &&
+            (sample.lsu_enable !== 1'b0 || sample.lsu_req_ready !== '0))
+          problems.push_back($sformatf("edge %0d after the first low sample: lsu_enable %b lsu_req_ready %h",
+                                       from_low, sample.lsu_enable, sample.lsu_req_ready));
+        if (from_high == RISE_EDGE + 1 &&
+            {sample.seq_ready, sample.seq_enable, sample.ret_enable, sample.seq_valid} !== 4'b1111)
+          problems.push_back($sformatf("edge %0d after the first high sample: seq_ready %b seq_enable %b ret_enable %b seq_valid %b",
+                                       from_high, sample.seq_ready, sample.seq_enable,
+                                       sample.ret_enable, sample.seq_valid));
+        if (from_high == LSU_RISE_EDGE + 1 &&
+            (sample.lsu_enable !== 1'b1 || sample.lsu_req_ready !== '1 || sample.lsu_req_valid !== '1))
+          problems.push_back($sformatf("edge %0d after the first high sample: lsu_enable %b lsu_req_ready %h lsu_req_valid %h",
+                                       from_high, sample.lsu_enable, sample.lsu_req_ready,
+                                       sample.lsu_req_valid));
+      end else begin
+        if (from_low == CLOSE_EDGE && sample.pass_in_valid === 1'b1)
+          problems.push_back($sformatf("operand sent into the bus at edge %0d", CLOSE_EDGE));
+        if (from_low == CLOSE_EDGE && sample.pass_out_valid !== sent_at_low)
+          problems.push_back($sformatf("pass_out_valid %b at edge %0d, operand sent at edge 0 %b",
+                                       sample.pass_out_valid, CLOSE_EDGE, sent_at_low));
+        if (from_low > CLOSE_EDGE && from_high <= RISE_EDGE + 2 && sample.pass_out_valid !== 1'b0)
+          problems.push_back($sformatf("edge %0d after the first low sample: pass_out_valid %b",
+                                       from_low, sample.pass_out_valid));
+        if (from_low >= CLOSE_EDGE && from_high <= RISE_EDGE && sample.pass_enable !== 1'b0)
+          problems.push_back($sformatf("edge %0d after the first low sample: pass_enable %b",
+                                       from_low, sample.pass_enable));
+        if (from_high == RISE_EDGE + 1 && (sample.pass_enable !== 1'b1 || sample.pass_in_valid !== 1'b1))
+          problems.push_back($sformatf("edge %0d after the first high sample: pass_enable %b pass_in_valid %b",
+                                       from_high, sample.pass_enable, sample.pass_in_valid));
+      end
+    end
+    if (problems.size() > 0)
+      fail($sformatf("%s: %s%s", step, problems[0],
+                     problems.size() > 1 ? $sformatf(" (%0d more)", problems.size() - 1) : ""));
+  endfunction
+
+  // Short resets of each domain while the sequencer presents a packet and
+  // every load-store port a full write in every cycle, and the L1 sends
+  // whenever pass_enable allows. Each length is tried at four cycles of
+  // the load-store ports' accept pattern and at three points in the cycle.
+  task automatic reset_edges();
+    int     lengths   [3] = '{2, 3, 5};
+    real    fractions [3] = '{0.2, 0.5, 0.8};
+    bit     tsb;
+    string  reset;
+    string  step;
+    pass_traffic = 1'b1;
+    pass_percent = 100;
+    seq_flood    = 1'b1;
+    lsu_flood    = 1'b1;
+    for (int domain = 0; domain < 2; domain++)
+      foreach (lengths[l])
+        for (int offset = 0; offset < 4; offset++) begin
+          tsb   = domain == 0;
+          reset = tsb ? "rst_n" : "pass_rst_n";
+          step  = $sformatf("%s low for %0d cycles at offset %0d, %.1f of a cycle after the edge",
+                            reset, lengths[l], offset, fractions[(offset + l) % 3]);
+          wait_ports_open(step);
+          run_cycles(6 + offset);
+          port_trace.delete();
+          port_record = 1'b1;
+          pulse_reset_at(tsb, !tsb, lengths[l], fractions[(offset + l) % 3]);
+          run_cycles(LSU_RISE_EDGE + 4);
+          port_record = 1'b0;
+          check_reset_edges(step, tsb, lengths[l]);
+        end
+    seq_flood = 1'b0;
+    lsu_flood = 1'b0;
+    wait_ports_open("reset edges");
+    pass_traffic = 1'b0;
+    wait_idle("reset edges");
+  endtask
+
+  task automatic test_reset_edges();
+    power_up(8);
+    reset_edges();
   endtask
 
   // ===========================================================================
@@ -2964,18 +3584,20 @@ module tsb_tb;
       fail($sformatf("test %s is written for one return a cycle", test_name));
 
     case (test_name)
-      "workload":   test_workload();
-      "conflicts":  test_conflicts();
-      "partial":    test_partial();
-      "lsu":        test_lsu();
-      "tiles":      test_tiles();
-      "errors":     test_errors();
-      "order":      test_order();
-      "overtake":   test_overtake();
-      "passbus":    test_passbus();
-      "reset":      test_reset();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "conflicts":   test_conflicts();
+      "partial":     test_partial();
+      "lsu":         test_lsu();
+      "tiles":       test_tiles();
+      "errors":      test_errors();
+      "order":       test_order();
+      "overtake":    test_overtake();
+      "passbus":     test_passbus();
+      "reset":       test_reset();
+      "reset_edges": test_reset_edges();
+      "rewrite":     test_rewrite();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_idle("end of test");

@@ -22,6 +22,7 @@ package tsb_tb_pkg;
   localparam int BARRIERS            = 16;
   localparam int MODES               = 16;
   localparam int CREDITS             = 64;
+  localparam int STAGE_ENTRIES       = 64;
   localparam int BYTES               = WORDS * 8;
 
   // The sender leaves BEATS - 1 idle cycles between returns, which sets the
@@ -48,8 +49,15 @@ package tsb_tb_pkg;
   localparam int RESET_HOLD          = 2;
   localparam int CREDIT_START        = 2;
   localparam int DONE_CYCLE          = 5;
+
+  // Reset edges, counted from the first edge that samples the reset low
+  // (closing) or high (rising). The top's logic is cleared at edge 2 and
+  // the partitions' one edge later, and no port behind them may take a
+  // transfer at that edge.
+  localparam int CLOSE_EDGE          = 2;
+  localparam int LSU_CLOSE_EDGE      = 3;
   localparam int RISE_EDGE           = 2;
-  localparam int RISE_EDGE_LATE      = 3;
+  localparam int LSU_RISE_EDGE       = 3;
 
   // cycle of a return, pass or packet at whose end its error enters the queue
   localparam int RETURN_ERROR_ENTRY  = 2;
@@ -175,6 +183,24 @@ package tsb_tb_pkg;
     longint exact;
   } done_item_t;
 
+  // port values sampled at one rising edge
+  typedef struct {
+    longint           edge_number;
+    logic             rst_n;
+    logic             pass_rst_n;
+    logic             seq_valid;
+    logic             seq_ready;
+    logic             seq_enable;
+    logic             ret_enable;
+    logic             ret_credit;
+    logic             lsu_enable;
+    logic [BANKS-1:0] lsu_req_valid;
+    logic [BANKS-1:0] lsu_req_ready;
+    logic             pass_enable;
+    logic             pass_in_valid;
+    logic             pass_out_valid;
+  } port_sample_t;
+
   typedef struct {
     bit          valid;
     bit          generation;
@@ -254,6 +280,11 @@ package tsb_tb_pkg;
         bank ^= ((row >> field) & 1) << k;
     end
     return (bank << (ROW_BITS + 1)) | (row << 1) | int'(address[2]);
+  endfunction
+
+  // bank row of a byte address
+  function automatic int address_row(int address);
+    return (address & 16'hFFFF) >> (BANK_BITS + 3);
   endfunction
 
   function automatic int half_bank(int half);

@@ -15,7 +15,8 @@ threads=${THREADS:-4}
 mkdir -p "$out"
 
 if [ $# -eq 0 ]; then
-  set -- "+test=workload" "+test=conflicts" "+test=partial" "+test=tiles" "+test=reset +seed=1"
+  set -- "+test=workload" "+test=conflicts" "+test=partial" "+test=tiles" "+test=reset +seed=1" \
+    "+test=rewrite" "+test=reset_edges"
 fi
 
 # -----------------------------------------------------------------------------
