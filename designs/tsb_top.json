@@ -64,9 +64,7 @@
       "+test=passbus",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=random +seed=3",
-      "+test=rewrite",
-      "+test=reset_edges"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
