@@ -205,7 +205,8 @@ pick's residue decision to the staging write pins. It costs one staging write
 conflict-free return is never read back.
 
 Residues wait in queue order. Each entry keeps its tag and residue mask in
-flip-flops (64 entries of 40 bits), and its data in the staging macros at the
+flip-flops (64 entries of 40 bits), an occupied flag and a flag for a return
+that took the buffered descriptor, and its data in the staging macros at the
 same index. The staging write address is the tail plus the push of the pass
 ahead, so back-to-back residues never share an entry.
 
@@ -219,12 +220,20 @@ cycle 0 and goes straight into D1. While a residue waits, owed credits are
 held back. The sender runs out of credits and leaves the port idle, which
 gives the replays their slots, so no separate replay priority is needed.
 
+A replay uses the descriptor that its return took (interface specification,
+section 4.2). It reads the write buffer when its entry's flag is set and
+the descriptor memory otherwise. The buffer does not drain while a return in
+cycles 1 to 3, or an occupied entry without the flag, has the buffered
+index: 67 compares of seven bits against registers. The flags clear when the
+buffer drains, since the memory then holds the same word.
+
 4.3 Descriptor port throughput
 ------------------------------
 
 The descriptor table is one 1RW macro. Every return and every replay reads it
 in cycle 0, and a buffered descriptor write needs a cycle with no return at
-the port and no replay starting (interface specification, section 4.2).
+the port, no replay starting and no return or residue of its index that took
+the memory's word (interface specification, section 4.2).
 Returns whose descriptors are already written run at one a cycle. With one new
 descriptor for every return, each return costs two macro cycles, one write and
 one read, so N returns take at least 2N cycles, which is 500 returns per
