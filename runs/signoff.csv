@@ -1,21 +1,21 @@
 name,figure,value
-tsb_part,bench_cycles,5585
+tsb_part,bench_cycles,5649
 tsb_part,bench_lsu_read_latency,6
-tsb_part,bench_mixed_returns_per_kcycle,213
+tsb_part,bench_mixed_returns_per_kcycle,207
 tsb_part,bench_returns_per_kcycle,1000
 tsb_part,bench_sustained_returns_per_kcycle,472
-tsb_part,cell_area_um2,4111.17
+tsb_part,cell_area_um2,3864.9
 tsb_part,core_area_um2,15421
 tsb_part,die_area_um2,15962.2
 tsb_part,excepted_endpoints,0
 tsb_part,exceptions,2
-tsb_part,hold_slack_ns,0.000329
+tsb_part,hold_slack_ns,-0.005497
 tsb_part,period_ns,0.943
-tsb_part,power_mw,74.8664
-tsb_part,setup_slack_ns,-0.094213
-tsb_part,synth_cells,19056
+tsb_part,power_mw,74.6102
+tsb_part,setup_slack_ns,-0.08377
+tsb_part,synth_cells,19051
 tsb_part,timed_endpoints,20524
-tsb_part,wire_length_um,344212
+tsb_part,wire_length_um,332823
 tsb_top,bench_cycles,5585
 tsb_top,bench_error_delay_barrier,4
 tsb_top,bench_error_delay_packet,4

@@ -12,110 +12,117 @@ levels, the partition `tsb_part` (four banks, their crossbar columns and
 load-store ports, placed four times) and the top `tsb_top`, with 69 SRAMs in
 all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
-![tsb_part from the frozen RTL, routed in twenty passes (400 router violations left, in the west band's strip) and filled (part-drt-15, part-finish-14)](runs/img/tsb_part_route.png)
+![tsb_part from the RTL of 7ae29d4, routed in twenty passes (261 router violations left, 247 of them in the west band's strip) and filled (part-drt-16, part-finish-15)](runs/img/tsb_part_route.png)
 
-![tsb_top with long nets buffered after the tree, routed in twelve passes (76 router violations left) and filled, with the partition of part-drt-13, both from the RTL before the freeze (top-drt-10, top-finish-10)](runs/img/tsb_top_route.png)
+![tsb_top with long nets buffered after the tree, routed in twelve passes (76 router violations left) and filled, with the partition of part-drt-13, both from the RTL before da6d736 (top-drt-10, top-finish-10)](runs/img/tsb_top_route.png)
 
-![tsb_top placed with BUFx12f passing bus repeaters in the three channels and under the north band (top-place-16)](runs/img/tsb_top_place.png)
+![tsb_top placed from the RTL of 4e38a27, with BUFx12f passing bus repeaters in the three channels and under the north band (top-place-17)](runs/img/tsb_top_place.png)
 
-![tsb_part placed from the frozen RTL (part-place-08)](runs/img/tsb_part_place.png)
+![tsb_part placed from the RTL of 7ae29d4 (part-place-09)](runs/img/tsb_part_place.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed at 943 ps, the testbench and its mutants pass at both levels, and
-line and branch coverage is measured in CI.
+The design is not signed off. Both levels are synthesized at full size, the
+testbench and its mutants pass at both levels, and line and branch coverage
+is measured in CI.
 
-The partition is routed, filled and signed off whole from the frozen RTL
-(da6d736), from synthesis (19,072 cells) through placement (part-place-08,
-+125.2 ps) to GDS and views. It has a 40 um band between its macro
-blocks, the only horizontal path past the macros, whose M2 and M4 are
-blocked; its core is 122.0 x 126.4 um (31.3% at the floorplan) and its
-outline 124.2 x 128.5 um. The repair after the tree buffers nets longer
-than 80 um (264 buffers, part-cts-10): at 50 um its 1,252 buffers crowded
-the west band, and the detailed route had 2,341 violations after 13
-passes (part-cts-09, part-grt-31, part-drt-14). With 80 um the global
-route overflows at 4 edges before its two repair rounds and 29 after them,
-against 61 and 163, and ends at -18.3 ps SS with hold met (part-grt-32).
-The router left 400 violations after twenty passes, 389 of them in the
-strip of the west band at x 15 to 30 um (part-drt-15). The whole
-`signoff run` of this layout (part-signoff-12) ends SIGNOFF OPEN with 20
+Three faults were mended after the layouts of the previous revision, and
+the design was laid out again from synthesis in an empty build folder, once
+and with no other change:
+
+- A replay read its descriptor by index when it started, so a write of the
+  same index with the other generation, accepted after the return, sent the
+  return's replays to the new request's words and barrier, and the old
+  barrier never completed. The descriptor write buffer now waits while a
+  return in cycles 1 to 3 or a waiting residue of its index took the
+  memory's word, and each residue records whether its return took the
+  buffer (4e38a27). `test=rewrite` fails on de42545 and passes now, at 16
+  and 8 banks.
+- The port readies and enables fell one edge after the logic behind them
+  entered reset, so a packet, a load-store write or an operand could be
+  taken at the edge that cleared it. They are now cleared from the reset
+  synchronizer's first stage, one edge ahead of their logic; each partition
+  has a second reset register and a `port_rst_n` pin for its load-store
+  readies (7ae29d4). `test=reset_edges` fails on de42545 and passes now, at
+  16 and 8 banks.
+- Every flow stage but the top's tree estimated clock wires at M5, so the
+  top's one repair after global routing timed its M6 and M7 tree at M5.
+  load.tcl and load_corners.tcl now estimate each level's clock wires on its
+  `CLOCK_WIRE_LAYER` (M5 for the partition, M6 for the top; 7ae29d4).
+  top-grt-27 and top-grt-28 compare the repair with both estimates on one
+  tree.
+
+The partition from this RTL is placed (part-place-09, +109.2 ps, 21,316
+cells), given its tree (part-cts-11, +46.4 ps SS, hold met) and globally
+routed (part-grt-33). Its two repair rounds leave setup at -67.4 ps SS on
+the crossbar's select paths into the bank registers, hold at -13.2 ps FF,
+and 14 overflows in the west band's strip (0 before them). It was routed in
+detail as it stood, since the layout is made once. The router left 261
+violations after twenty passes, 247 of them in the strip of the west band at
+x 15 to 30 um (part-drt-16; 400 in part-drt-15). The flow's extraction after
+fill reads -83.8 ps SS and -5.5 ps FF hold (part-finish-15). The whole
+`signoff run` of this layout (part-signoff-13) ends SIGNOFF OPEN with 20
 checks passed, lock among them; every miss is in `signoff/pending`: setup
--94.2 ps SS at 152 endpoints (a column select net and the crossbar's last
-OR4 into the bank registers), hold met, slew at 151 pins (up to 0.50 ns),
-31 LVS shorts, 389 routing violations and 33 DRC markers in the west band's
-strip, port skew 72.4 ps against 47.15, clock-pin slew 61.1 ps at one pin,
-and a static drop of 0.674% / 0.574% against 0.5%. The project's clock
-slew check finds 86 tree pins over 60 ps at the typical corner, worst
-257.3 ps (clock-slew-19).
+-83.8 ps SS at 102 endpoints on the crossbar's select paths into the bank
+registers, hold -5.5 ps FF at 5 scan inputs, slew at 164 pins (up to 0.64
+ns), 249 routing violations, 22 DRC markers and 22 LVS shorts in the west
+band's strip, port skew 59.8 ps against 47.15 at 38 registers, and a static
+drop of 0.583% / 0.579% against 0.5%; clock-pin slew now passes. The SLVT
+share of its final netlist is 13.9% of 28,466 cells (vt-part).
 
-The top holds the four partitions in its east column, the passing bus
-stages in the north and south bands with repeaters in each of the three
-channels between the partitions, and its logic in the west column. The
-passing bus repeaters are BUFx12f in LVT, each net's first one under the
-north band at its register's x (top-place-16). From the frozen RTL the top
-is built through global routing only, against the partition's tree views
-(part-cts-10): functional setup -195.6 ps SS (-318.8 ps on scan_en into
-the bus's stage-2 clock gates, which sign-off holds constant), setup TNS
--94.6 ns, hold -32.5 ps SS and -41.3 ps FF, 320 overflows after the repair
-(top-grt-26). The worst functional paths lie in the return path, from
-dec_barrier[3] clocked 180 ps after the u_err_queue registers it feeds.
-Three causes of clock skew at global route were found and removed. By
-the routes' guides (the router's source was not read), the global router
-routes a clock net that drives a clock pin as a leaf net on the signal
-layers: three inner nets of the tree carried one
-register each, one of them the pa_clk branch's net to its 12 leaf buffers
-on 284 um of M2 to M5, and now those registers get buffers of their own
-(top-grt-25: hold -79.0 ps SS against -140.3 ps in top-grt-24). Every
-macro's clock wire from its tap was a leaf net too (up to 161 um of M2 to
-M5 for a staging SRAM); each macro now has a buffer beside its clock pin.
-And the tree was estimated at M5, since no make file set the layer that
-the tree script reads; it is now estimated at M6, where its inner nets
-run (top-grt-26: setup -195.6 ps against -306.4 ps, hold buffers 1,981
-against 3,354). A second buffer at each SRAM's pin with the tree still
-estimated at M5 clocked a staging SRAM 212 ps early (top-grt-23, not
-taken).
+The top from this RTL is placed (top-place-17, -129.0 ps in func mode, worst
+ret_valid into seq_ready through the descriptor buffer's drain decision),
+given its tree (top-cts-25, -80.1 ps SS, hold +11.2 ps SS and -2.3 ps FF,
+mean register arrival 615.9 ps) and globally routed (top-grt-27): -205.0 ps
+SS on ret_valid into a staging SRAM's enable, whose clock arrives 210 ps
+before the ports' reference, then -186.5 ps on scan_en into the bus's
+stage-2 clock gates (held constant by sign-off); hold -1.4 ps SS and -21.0
+ps FF after 1,339 hold buffers; 173 overflows before the repair and 466
+after it. The same repair with the tree estimated at M5, as before 7ae29d4,
+on the same tree saw 910 setup and 1,490 hold endpoints against 504 and
+1,350, inserted 1,504 hold buffers against 1,339, and ended at -186.5 ps SS
+and -19.6 ps FF hold (top-grt-28). The top's detailed route needs the
+machine to itself (42.8 GB in top-drt-10) and did not fit beside the
+partition's in this revision, so the top of this RTL has no detailed route,
+GDS, views, whole sign-off run, `levels` check, flat timing, clock slew
+check or final-netlist SLVT figure. Its latest routed layout is still
+top-finish-10, from the RTL before da6d736 and the flow of e5b5a41: setup
+-440.5 ps SS on the passing bus, hold -66.6 ps FF, 1,396 slew misses and 9
+LVS shorts by sign-off runs with `--only` (top-signoff-12), and -292.0 ps
+across the boundary by flat timing (flat-timing-10). The whole `signoff run`
+of the top of the earlier flow (top-finish-09) ended SIGNOFF FAIL with 22
+checks passed (top-signoff-11).
 
-The top's latest routed layout is that of the flow of e5b5a41 with the
-partition of part-finish-13, both from the RTL before da6d736
-(top-finish-10). Sign-off runs with `--only` on it (no sign-off) read
-setup -440.5 ps SS, worst on the passing bus, hold -66.6 ps FF at 1,097
-endpoints, 1,396 slew misses and 9 LVS shorts (top-signoff-12); flat
-timing on it finds -292.0 ps across the boundary (flat-timing-10). The
-whole `signoff run` of the routed top of the earlier flow (top-finish-09)
-ends SIGNOFF FAIL with 22 checks passed (top-signoff-11), with a static
-drop of 7.50% and port skew of 148.2 ps among its misses; its gate-level
-failure was mended in da6d736 and the gate-level runs then passed 24 of 24
-on the same layout. No top from the frozen RTL has been routed in detail,
-so the top's GDS, its whole sign-off run, its `levels` check against this
-partition, and flat timing on the frozen RTL are still to run.
+RTL freeze was declared at da6d736. The RTL changed after it at 7ae29d4 and
+4e38a27, for the two faults above, each shown by a bench test that fails
+before the change and passes after it; the layouts of this revision come
+from 4e38a27 (the partition's files are unchanged since 7ae29d4). CI runs
+the coverage check, and an RTL change needs its reason from a report or a
+failing test in its commit message.
 
-RTL freeze is declared at commit da6d736. Its one change after the first
-freeze (50de773) is the assertions' reset flag, called for by the
-gate-level failure of top-signoff-11; the flag feeds only assertions and
-is removed by synthesis. The top's netlist is unchanged by it; the
-partition's maps differently and has 19,072 cells against 19,069, since
-Yosys's internal names moved. From the freeze on, CI runs the coverage
-check, and an RTL change needs its reason from a report or a failing test
-in its commit message.
+Known weaknesses: the 8-bank build fails its `lsu` run, as it did before
+these changes (returns_on_one_word plans returns one a cycle, which the
+8-bank sender never does), and no run list includes it. The protocol model
+checks the replay rule with only index 0 written over while in flight, and
+steps a pass at once, so it does not model the buffer's hold for a return
+in cycles 1 to 3 (models document, section 2.4). The sign-off bench allows
+12 runs, so the two new tests run inside `conflicts` and `reset` there, and
+by name (`test=rewrite`, `test=reset_edges`) in the 8-bank set. `eco.tcl`,
+the repair after routing, stays in the tree outside the flow and CI; it
+last ran at 075b30b (eco-03, eco-04) and, like every stage since 7ae29d4,
+needs `CLOCK_WIRE_LAYER` in its environment.
 
 The figures below come from the runs that each row names; the commit
 column of `runs/runs.csv` gives the flow each run used. The partition's
-placement (part-place-08) was made with the flow files of 2bd7d8d, and
-its tree, routes, GDS, views and whole sign-off run (part-cts-10 to
-part-signoff-12, clock-slew-19) with those of a946f02, whose partition
-flow files are this commit's; part-place-08's database was rebuilt with
-this commit's place.tcl and compares equal. The top's placement with this
-commit's flow files is top-place-16, and its tree and global route are
-top-cts-24 and top-grt-26 (15118d9); top-cts-23 and top-grt-25 used
-65bd8c8, and top-cts-22 and top-grt-24 the flow before it. The top's routed figures
-(top-drt-10 to top-signoff-12, flat-timing-10, clock-slew-18) come from
-the flow of e5b5a41 and the partition of part-finish-13; the top's whole
-sign-off run (top-signoff-11) and flat-timing-09 read the layout of
-top-finish-09 (flow of 464e7f6). Those marked CI were made by `.ci/run` on
-a clean clone of commit 15118d9 with an empty HOME (16 passed, 0 failed), the last
-commit that changed code; the commits after it change run records,
-`signoff/pending` and this README only.
+layout of this revision (part-place-09 to part-signoff-13) used the flow of
+7ae29d4, whose partition files are this commit's, and the top's placement,
+tree and global routes (top-place-17 to top-grt-28) the flow and RTL of
+4e38a27; the commits after 4e38a27 change the bench, the models and
+documents, the SLVT check, run records, `signoff/pending` and this README.
+The top's routed figures (top-drt-10 to top-signoff-12, flat-timing-10,
+clock-slew-18) come from the flow of e5b5a41 and the RTL before da6d736.
+Those marked CI were made by `.ci/run` on a clean clone of commit d83d6e9
+with an empty HOME (16 passed, 0 failed), the last commit that changed code.
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they
 are estimates until the layout is extracted.
@@ -125,100 +132,86 @@ are estimates until the layout is extracted.
 | conflict-free returns per 1,000 cycles | at least 1,000 | 1,000 | bench, CI |
 | load-store read latency | 6 cycles | 6 | bench, CI |
 | returns per 1,000 cycles, a new descriptor each | reported | 472 | bench, CI |
-| bench runs | all pass | 12 of 12 | CI |
+| bench runs | all pass | 12 of 12 in sign-off; 7 of 7 in the 8-bank set (its `lsu` run fails and is in no set) | CI |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
-| line and branch coverage | at least 90% | 100.0% lines (393/393), 99.2% branches (123/124) | coverage, CI |
-| partition WNS at placement | within -47 ps | +125.2 ps, TNS 0 | part-place-08, CI |
-| top WNS at placement | within -47 ps | func mode -107.8 ps, TNS -12,880.2 ps (flow constraints -281.9 ps) | top-place-16, open |
-| partition utilization at floorplan | 46% to start | 31.3% (outline sized for routing); 33.2% after placement, 42.6% after global route | part-place-08, CI; part-grt-32 |
-| partition outline | near-square, up to 1:1.2 | 124.2 x 128.5 um (1.035) | part-place-08, CI |
+| line and branch coverage | at least 90% | 100.0% lines (426/426), 99.3% branches (137/138) | coverage, CI |
+| partition WNS at placement | within -47 ps | +109.2 ps, TNS 0 | part-place-09, CI |
+| top WNS at placement | within -47 ps | func mode -129.0 ps, TNS -39,496.0 ps (flow constraints -239.5 ps) | top-place-17, open |
+| partition utilization at floorplan | 46% to start | 31.2% (outline sized for routing); 33.2% after placement, 40.1% after global route | part-place-09, CI; part-grt-33 |
+| partition outline | near-square, up to 1:1.2 | 124.2 x 128.5 um (1.035) | part-place-09, CI |
 | top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12, top-place-13 |
-| cells at synthesis, top and 4 partitions | about 103,000 | 34,087 + 4 x 19,072 = 110,375 | synthesis from the frozen RTL in the build of part-place-08 and top-place-15 |
+| cells at synthesis, top and 4 partitions | about 103,000 | 35,758 + 4 x 19,067 = 112,026 | synthesis of 4e38a27 in the build of part-place-09 and top-place-17 |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
-| SLVT share | at most 35% | 23.6% partition, 6.5% top at placement | part-place-08, CI; top-place-16 |
+| SLVT share | at most 35% | partition 13.9% of 28,466 cells of its final netlist; top 5.1% at placement, its final netlist not made from this RTL | part-signoff-13 (vt-part); top-place-17 |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
-| partition setup and hold after the clock tree | met at SS and FF | SS +34.7 ps; hold +5.7 ps SS, +4.0 ps FF; 264 buffers on nets over 80 um, 3,257 hold buffers | part-cts-10 |
-| partition global route | no overflow | 4 overflows after the first route; repaired in two rounds inside incremental routes of the same session: 29 overflows after them, setup -18.3 ps SS (TNS -130.7 ps), hold +10.0 ps SS and +3.0 ps FF on the routes | part-grt-32, open |
-| partition detailed route | clean | 400 router violations after twenty passes, 389 of them in the west band's strip at x 15 to 30 um, 54 shorts (156 from the RTL before da6d736, part-drt-13) | part-drt-15, open |
-| partition extracted timing | met at SS and FF | SS setup -94.2 ps (152 endpoints, TNS -3.47 ns) on a column select net and the crossbar's last OR4 into the bank registers; hold met; port skew 72.4 ps against 47.15; clock-pin slew 61.1 ps at 1 pin (TT) | part-signoff-12, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views SS, TT, FF from the frozen RTL; SIGNOFF OPEN: 20 checks pass, lock among them; every miss is in `signoff/pending`: routing (389 violations), DRC (33 in the sampled windows), 31 LVS shorts, slack, clocks, slew at 151 pins and IR drop 0.674% | part-finish-14, part-signoff-12, open |
-| partition power and static IR drop | per limits | 74.9 mW; 0.674% VDD, 0.574% VSS against 0.5% | part-signoff-12, open |
-| top clock tree | met at SS and FF | flow constraints SS -153.8 ps (TNS -6.5 ns), FF +88.4 ps; hold +12.6 ps SS, -3.2 ps FF; estimated at M6; a buffer beside each macro's clock pin, none of the 3 registers of the tree's inner nets left on them; 7,607 buffers on nets over 100 um | top-cts-24, open |
-| top global route | no overflow | 107 overflows after the first route; repaired inside an incremental route on placement estimates, 320 overflows after it; functional setup -195.6 ps SS (return path registers clocked 180 ps apart; -318.8 ps on scan_en into the bus clock gates, held constant by sign-off), TNS -94.6 ns; hold -32.5 ps SS and -41.3 ps FF; every macro clock wire on M6 and M7 | top-grt-26, open |
-| top detailed route | clean | on the flow of e5b5a41 and the partition of part-drt-13: 76 router violations after twelve passes, all on the west column's edge beside the partitions at y 250 to 450 um (0 after nine passes on the earlier flow, top-drt-09); this commit's top not routed in detail | top-drt-10, open |
-| top extracted timing | met at SS and FF | SS setup -440.5 ps (2,843 endpoints), TT -161.0 ps, FF -82.1 ps, on the passing bus; hold -43.5 ps SS, -66.6 ps FF (1,097 endpoints); 1,396 slew misses, no capacitance miss (-646.9 ps SS, -140.9 ps FF hold, 2,970 slew and 69 capacitance misses on top-finish-09, top-signoff-11); port skew and clock-pin slew not run on this layout (148.2 ps and 270.4 ps on top-finish-09) | top-signoff-12 (partial run), open |
+| partition setup and hold after the clock tree | met at SS and FF | SS +46.4 ps; hold +5.6 ps SS, +2.7 ps FF; 262 buffers on nets over 80 um, 3,361 hold buffers | part-cts-11 |
+| partition global route | no overflow | 0 overflows after the first route; 14 after the two repair rounds, in the west band's strip; setup -67.4 ps SS (TNS -311.6 ps) on the crossbar's select paths, hold +10.0 ps SS and -13.2 ps FF on the routes | part-grt-33, open |
+| partition detailed route | clean | 261 router violations after twenty passes, 247 of them in the west band's strip at x 15 to 30 um, 32 shorts (400 from the RTL of da6d736, part-drt-15) | part-drt-16, open |
+| partition extracted timing | met at SS and FF | SS setup -83.8 ps (102 endpoints, TNS -1.84 ns) on the crossbar's select paths into the bank registers; FF hold -5.5 ps at 5 scan inputs of the input group registers; port skew 59.8 ps SS against 47.15 at 38 port registers; clock-pin slew within 60 ps | part-signoff-13, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views SS, TT, FF from the RTL of 7ae29d4; SIGNOFF OPEN with 20 checks passed, lock among them; every miss is in `signoff/pending` | part-finish-15, part-signoff-13, open |
+| partition power and static IR drop | per limits | 74.6 mW; 0.583% VDD, 0.579% VSS against 0.5% | part-signoff-13, open |
+| top clock tree | met at SS and FF | flow constraints SS -80.1 ps (TNS -1.2 ns), FF +88.1 ps; hold +11.2 ps SS, -2.3 ps FF; estimated at M6; mean register arrival 615.9 ps SS; 7,553 buffers on nets over 100 um | top-cts-25, open |
+| top global route | no overflow | 173 overflows after the first route, 466 after the repair; setup -205.0 ps SS on ret_valid into a staging SRAM's enable (TNS -74.9 ns), -55.4 ps FF; hold -1.4 ps SS, -21.0 ps FF; repair timed with the tree at M6 (with it at M5 on the same tree: -186.5 ps SS, hold -19.6 ps FF, 165 more hold buffers, top-grt-28) | top-grt-27, open |
+| top detailed route | clean | this RTL not routed in detail; on the flow of e5b5a41 and the RTL before da6d736: 76 router violations after twelve passes, on the west column's edge beside the partitions | top-drt-10, open |
+| top extracted timing | met at SS and FF | this RTL not extracted; on top-finish-10 (RTL before da6d736): SS setup -440.5 ps (2,843 endpoints) on the passing bus, hold -66.6 ps FF (1,097 endpoints); 1,396 slew misses | top-signoff-12 (partial run), open |
 | top static IR drop | 1.5% | 7.50% VDD and 7.05% VSS on the layout of top-finish-09, at the single feed node of u_part1 and u_part3 | top-signoff-11, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of the routed top of the flow of e5b5a41 (top-finish-10), with runs of parasitics, corners, slack and electrical and of lvs (9 shorts) with `--only`, which are no sign-off (a routing run was stopped unfinished); whole run on the earlier layout (top-finish-09): SIGNOFF FAIL, 22 checks pass, lvs and routing among them; gatesim failed 2 of 24 on a start-state reset that armed the partition's assertions, mended in da6d736 and then 24 of 24 with equiv on the same layout; open ir, drc, slack, clocks, electrical and levels | top-finish-10, top-signoff-12, top-signoff-11, open |
-| flat timing and clock-pin slew, routed | met | on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS (passing bus) and -75.9 ps FF, -292.0 ps SS across the boundary (bc_lane_row into u_part3); hold -66.6 ps FF, -63.9 ps across the boundary (bc_lane_sel into u_part1); every driver annotated (93 drive no load); 407 clock pins over 60 ps, worst 407.7 ps at a partition's clock root and 331.2 ps at a staging SRAM's clock pin (on top-finish-09: -893.2 ps across the boundary, 356 clock pins over 60 ps); the partition from the frozen RTL alone: 86 tree pins over 60 ps, worst 257.3 ps | flat-timing-10, clock-slew-18, clock-slew-19, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | not run on this RTL; on the RTL before da6d736: GDS and views of top-finish-10, and a whole run on top-finish-09 that ended SIGNOFF FAIL with 22 checks passed | top-finish-10, top-signoff-11, open |
+| flat timing and clock-pin slew, routed | met | not run on this RTL, since the top is not routed; on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS and -292.0 ps SS across the boundary, hold -66.6 ps FF; 407 clock pins over 60 ps (worst 407.7 ps at a partition's clock root); the partition of this RTL was not checked | flat-timing-10, clock-slew-18, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
 unit and all 69 macros, the testbench and its coverage, constraints of both
 modes, the flow of both levels to GDS and views, run end to end on the
-partition from the frozen RTL (part-drt-15, part-finish-14) and on the top
-from the RTL before it (top-drt-09, top-finish-09, routed clean), the
-passing bus repeaters in the channels (top-place-13), the whole `signoff
-run` of the partition from the frozen RTL (part-signoff-12) and of the top
-from the RTL before it (top-signoff-11), the gate-level runs of the top
-from every random start (the assertions' reset flag, da6d736), and the
-project's own checks: four-state reset simulation, scan shift through all
-44 chains, floorplan and withdrawn-macro checks, coverage, flat timing
-across the hierarchy and clock-pin slew, each shown failing on a bad input
-in CI with the message that it must print.
+partition from this RTL (part-drt-16, part-finish-15, part-signoff-13) and
+on the top from the RTL before da6d736 (top-drt-09, top-finish-09, routed
+clean), the passing bus repeaters in the channels (top-place-13), the whole
+`signoff run` of the top from the RTL before da6d736 (top-signoff-11), the
+gate-level runs of the top from every random start (da6d736), the three
+faults of this revision (a replay's descriptor, the ports in reset, and the
+clock wire estimate of every stage, with `test=rewrite`, `test=reset_edges`
+and top-grt-27), and the project's own checks: four-state reset simulation,
+scan shift through all 44 chains, floorplan, SLVT share and withdrawn-macro
+checks, coverage, flat timing across the hierarchy and clock-pin slew, each
+shown failing on a bad input in CI with the message that it must print.
 
 Open:
 
-- the partition's routing: 400 router violations after twenty passes, 389
-  of them in the strip of the west band at x 15 to 30 um (part-drt-15), and
-  by sign-off's count 19 of 23 routing rule items, 31 LVS shorts and 33 DRC
-  markers there (part-signoff-12); no ECO ran on them;
-- the partition's extracted timing (part-signoff-12): setup -94.2 ps SS at
-  152 endpoints, through the column select nets and the crossbar's last
-  OR4 into the bank registers; slew at 151 pins; port skew 72.4 ps at 114
-  port registers; clock-pin slew 61.1 ps at one pin, and 86 clock tree pins
-  over 60 ps by the project's own check (clock-slew-19);
-- the partition's static drop of 0.674% / 0.574% against 0.5%
-  (part-signoff-12), by the bank channels at x 56.2 um;
-- the partition's tree keeps one register on an inner clock net
-  (clknet_2_3_0_gclk_regs in part-cts-09 and in the layout of
-  part-drt-15), which the global router routes on the signal layers; the
-  fix of the top's tree stage is not in the partition's;
-- the top from the frozen RTL is built through global routing only
-  (top-grt-26): functional setup -195.6 ps SS between return path
-  registers clocked 180 ps apart, TNS -94.6 ns, hold -41.3 ps FF, 320
-  overflows; at FF, ret_valid into two staging SRAMs misses setup by up to
-  23.5 ps. Its detailed route, GDS, views, whole sign-off run, `levels`
-  check and flat timing against the frozen RTL's partition are still to
+- the partition's routing: 261 router violations after twenty passes, 247 of
+  them in the strip of the west band at x 15 to 30 um (part-drt-16), and by
+  sign-off's count 249 violations and 19 of 23 rule items, 22 LVS shorts and
+  22 DRC markers there (part-signoff-13); no ECO ran on them;
+- the partition's extracted timing (part-signoff-13): setup -83.8 ps SS at
+  102 endpoints on the crossbar's select paths into the bank registers, hold
+  -5.5 ps FF at 5 scan inputs, slew at 164 pins; port skew 59.8 ps at 38
+  port registers;
+- the partition's static drop of 0.583% / 0.579% against 0.5%
+  (part-signoff-13), by the bank channels at x 56.2 um;
+- the top from this RTL is built through global routing only (top-grt-27):
+  setup -205.0 ps SS on ret_valid into the staging SRAMs, whose clock
+  arrives 210 ps before the ports' reference, -186.5 ps on scan_en into the
+  bus's clock gates, TNS -74.9 ns, hold -21.0 ps FF, 466 overflows. Its
+  detailed route, GDS, views, whole sign-off run, `levels` check, flat
+  timing, clock slew check and SLVT check of its final netlist are still to
   run;
-- the top's timing on its latest routed layout (top-finish-10,
-  top-signoff-12, RTL before the freeze): setup -440.5 ps SS on the
-  passing bus, hold -66.6 ps FF at 1,097 endpoints, most of them at the
-  staging SRAMs' data inputs, whose clock wire then ran on the signal
-  layers; 1,396 slew misses; clocks, ir, drc and a whole run were not run
-  on that layout. The descriptor macro's read path through the address
-  generator stays 0.5 ns longer than the cycle at zero skew (its placement
-  or a register stage after the read); the path from the bus's stage-1
-  valid register to the stage-2 clock gates crosses the die unrepeated;
-- the top's routing: 76 router violations after twelve passes on the west
-  column's edge (top-drt-10) and 9 LVS shorts (top-signoff-12); the top of
-  this commit's flow and the frozen RTL's partition was not routed in
-  detail;
+- the top's routing and timing on its latest routed layout (top-finish-10,
+  RTL before da6d736): 76 router violations and 9 LVS shorts, setup -440.5
+  ps SS on the passing bus, hold -66.6 ps FF, 1,396 slew misses; and its
+  static drop of 7.50% / 7.05% against 1.5% on top-finish-09, set by the one
+  node at which each partition's whole current enters the top's grid;
 - the top's core size is a fixed setting (228.1 x 590.2 um), not derived
   from the partition's outline;
-- the top's static drop of 7.50% / 7.05% against 1.5% (top-signoff-11),
-  set by the one node at which each partition's whole current enters the
-  top's grid (49 to 53 mV) and by the east band's rows;
-- the levels check of the top, which needs the partition's run to say
-  PASS;
-- `make signoff` itself, which has not been run as one command from an
-  empty build folder: the partition's stages from synthesis to placement
-  and the top's to placement were built in an empty build folder
-  (part-place-08, top-place-15), and the partition's later stages through
-  its whole run by their make targets on a copy of that build; the top
-  was not routed in detail from the frozen RTL;
+- the levels check of the top, which needs the partition's run to say PASS;
+- `make signoff` itself, which has not been run as one command from an empty
+  build folder: this revision's layouts were made by their make targets in
+  an empty build folder, the partition's through its whole run and the top's
+  through global routing;
 - the repair of a routed layout: `eco.tcl` is not part of the flow, since
   neither an incremental reroute (eco-03) nor a whole new route (eco-04)
-  kept its repair.
+  kept its repair;
+- the partition's tree stage does not move registers off inner clock nets,
+  which the global router routes on the signal layers (one such register in
+  part-cts-09); the top's tree stage does, and part-cts-11 was not searched
+  for them.
 
 ## Tools
 
@@ -239,8 +232,9 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make cts-part`, `make grt-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, global routing with the repair in rounds inside incremental routes of the same session, detailed routing, fill and GDS, and hand-off views (each input pin with the kit's slew limit) |
 | `make cts-views-part` | views of the partition's clock tree database, which the top's back end is timed against |
 | `make cts-top` ... `make views-top` | the same for the top |
-| `make model` | the two Murphi models (outside CI, about 3 minutes) |
+| `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make reset-sim`, `make scan-sim-part`, `make scan-sim-top` | the four-state reset simulation and the scan shift simulations |
+| `make vt-part`, `make vt-top` | the SLVT share of each level's final netlist from its whole sign-off run, against 35% |
 | `make coverage`, `make flat-timing-routed`, `make clock-slew-routed` | coverage of the bench, flat timing and clock-pin slew across both routed levels |
 
 Build results go to `build/`, which is not committed.
