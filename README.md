@@ -156,7 +156,7 @@ are estimates until the layout is extracted.
 | top extracted timing | met at SS and FF | this RTL not extracted; on top-finish-10 (RTL before da6d736): SS setup -440.5 ps (2,843 endpoints) on the passing bus, hold -66.6 ps FF (1,097 endpoints); 1,396 slew misses | top-signoff-12 (partial run), open |
 | top static IR drop | 1.5% | 7.50% VDD and 7.05% VSS on the layout of top-finish-09, at the single feed node of u_part1 and u_part3 | top-signoff-11, open |
 | top GDS and whole sign-off run, both modes | SIGNOFF PASS | not run on this RTL; on the RTL before da6d736: GDS and views of top-finish-10, and a whole run on top-finish-09 that ended SIGNOFF FAIL with 22 checks passed | top-finish-10, top-signoff-11, open |
-| flat timing and clock-pin slew, routed | met | not run on this RTL, since the top is not routed; on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS and -292.0 ps SS across the boundary, hold -66.6 ps FF; 407 clock pins over 60 ps (worst 407.7 ps at a partition's clock root); the partition of this RTL was not checked | flat-timing-10, clock-slew-18, open |
+| flat timing and clock-pin slew, routed | met | not run on this RTL, since the top is not routed; on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS and -292.0 ps SS across the boundary, hold -66.6 ps FF; 407 clock pins over 60 ps (worst 407.7 ps at a partition's clock root); the partition of this RTL alone: 69 tree pins over 60 ps at the typical corner, worst 190.2 ps, sink pins within 60 ps (clock-slew-20) | flat-timing-10, clock-slew-18, clock-slew-20, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
