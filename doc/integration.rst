@@ -166,11 +166,11 @@ partition on M6 and M7 only.
 View                   Levels and corners                            Status
 =====================  ============================================  ==========================
 GDS                    ``tsb_top``, ``tsb_part``                     built, with the routers'
-                                                                     violations (part-signoff-03,
-                                                                     top-finish-03)
-LEF abstract           ``tsb_part``                                  built (part-signoff-03)
+                                                                     violations (part-finish-15,
+                                                                     top-finish-10)
+LEF abstract           ``tsb_part``                                  built (part-finish-15)
 LEF abstract           ``tsb_top``                                   built (top-finish-10)
-Liberty                ``tsb_part``, at SS, TT and FF                built (part-signoff-03)
+Liberty                ``tsb_part``, at SS, TT and FF                built (part-finish-15)
 Liberty                ``tsb_top``, at SS, TT and FF                 built (top-finish-10)
 gate netlist           ``tsb_top``, ``tsb_part``                     built
 SPEF                   ``tsb_top``, ``tsb_part``, at each corner     built
@@ -180,8 +180,8 @@ SDC                    ``tsb_top``, ``tsb_part``, func and shift     written
 
 The views are built by ``make views-part`` and ``make views-top``. None is
 signed off: each comes from a layout that still holds router violations.
-The top's views of the current flow wait for its detailed route; those
-listed come from the earlier top floorplan (top-finish-03). The top's view
+The partition's come from the current RTL, and the top's from the RTL
+before da6d736, since the current top is routed globally only. The top's view
 stage writes its LEF abstract, its SPEF and its Liberty view at each corner.
 
 8. Scan
