@@ -2938,6 +2938,13 @@ module tsb_tb;
   localparam int REWRITE_OLD_BASE = 'h4000;
   localparam int REWRITE_NEW_BASE = 'h5000;
 
+  // last byte of such a tile: four lane rows of 32 bytes at a 128-byte pitch
+  localparam int TILE_LAST        = 3 * 128 + 31;
+
+  task automatic scan_tile(int base);
+    scan_rows(address_row(base), address_row(base + TILE_LAST));
+  endtask
+
   // At 16 banks the replays start in cycles 4, 8 and 12. The last one
   // completes the barrier in its cycle 5 and returns the credit in its
   // cycle 4. The write waits in the buffer until the residue has left the
@@ -2961,7 +2968,7 @@ module tsb_tb;
     if (new_at >= 0)
       step = $sformatf("%s, new return at cycle %0d", step, new_at);
     old_first = address_row(REWRITE_OLD_BASE);
-    old_last  = address_row(REWRITE_OLD_BASE + 3 * 128 + 31);
+    old_last  = address_row(REWRITE_OLD_BASE + TILE_LAST);
     new_first = address_row(REWRITE_NEW_BASE);
     new_last  = address_row(REWRITE_NEW_BASE + 127);
 
@@ -3066,7 +3073,7 @@ module tsb_tb;
     push_return({generation, 7'(REWRITE_INDEX)}, '1, random_lanes());
     wait_idle("rewrite chain end", 400);
     for (int k = 0; k < 2; k++)
-      scan_rows(address_row(bases[k]), address_row(bases[k] + 3 * 128 + 31));
+      scan_tile(bases[k]);
   endtask
 
   // The rewrite with the new request's return two cycles after the old
@@ -3123,8 +3130,8 @@ module tsb_tb;
                          OWN_CREDIT));
       end
     end
-    scan_rows(address_row(REWRITE_OLD_BASE), address_row(REWRITE_OLD_BASE + 3 * 128 + 31));
-    scan_rows(address_row(REWRITE_NEW_BASE), address_row(REWRITE_NEW_BASE + 3 * 128 + 31));
+    scan_tile(REWRITE_OLD_BASE);
+    scan_tile(REWRITE_NEW_BASE);
   endtask
 
   // Counterexample C3 in every staging entry. A tile returns one cycle
@@ -3165,10 +3172,8 @@ module tsb_tb;
       wait_idle(step, 400);
       check_timing(step);
     end
-    for (int k = 0; k < 2; k++) begin
-      base = REWRITE_OLD_BASE + k * (REWRITE_NEW_BASE - REWRITE_OLD_BASE);
-      scan_rows(address_row(base), address_row(base + 3 * 128 + 31));
-    end
+    scan_tile(REWRITE_OLD_BASE);
+    scan_tile(REWRITE_NEW_BASE);
   endtask
 
   // +write_at and +new_at run one case alone
