@@ -121,8 +121,9 @@ tree and global routes (top-place-17 to top-grt-28) the flow and RTL of
 documents, the SLVT check, run records, `signoff/pending` and this README.
 The top's routed figures (top-drt-10 to top-signoff-12, flat-timing-10,
 clock-slew-18) come from the flow of e5b5a41 and the RTL before da6d736.
-Those marked CI were made by `.ci/run` on a clean clone of commit d83d6e9
-with an empty HOME (16 passed, 0 failed), the last commit that changed code.
+Those marked CI were made by `.ci/run` on a clean clone of commit d995d05
+with an empty HOME (16 passed, 0 failed); the last commit that changed code
+is 0a12bc4 (the bench's scan_tile).
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they
 are estimates until the layout is extracted.
