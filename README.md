@@ -14,7 +14,7 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 ![tsb_part from the RTL of 7ae29d4, routed in twenty passes (261 router violations left, 247 of them in the west band's strip) and filled (part-drt-16, part-finish-15)](runs/img/tsb_part_route.png)
 
-![tsb_top with long nets buffered after the tree, routed in twelve passes (76 router violations left) and filled, with the partition of part-drt-13, both from the RTL before da6d736 (top-drt-10, top-finish-10)](runs/img/tsb_top_route.png)
+![tsb_top from the RTL of 7ae29d4 and 4e38a27, routed in twelve passes (1,293 router violations left on the west column's edge) and filled with the partition of part-finish-15 (top-drt-11, top-finish-11)](runs/img/tsb_top_route.png)
 
 ![tsb_top placed from the RTL of 4e38a27, with BUFx12f passing bus repeaters in the three channels and under the north band (top-place-17)](runs/img/tsb_top_place.png)
 
