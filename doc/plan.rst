@@ -347,30 +347,29 @@ cleared at E3. Each handshake is cleared in that one edge, because every
 valid bit, credit counter and pointer has a reset. A one-cycle pulse could be
 missed completely, since its only edge may resolve to 1.
 
-Each port's ready and enable is cleared one edge ahead of the logic behind
-it, so it is 0 in every cycle in which that logic is in reset.
-``seq_ready``, ``seq_enable``, ``ret_enable``, ``ret_credit`` and
-``pass_enable`` are cleared at E1 from the synchronizer's first stage
-(``rst_early_n``). Each partition's second register, ``partN_port_rst_n``, is
-loaded from the first stage and clears that partition's load-store readies at
-E2 through its ``port_rst_n`` pin. ``lsu_enable`` is registered from the
-synchronizer's output and the four partition reset registers, so it is 0 from
-the cycle that ends at E3 and in every cycle in which a partition is still in
-reset. The first stage drives these registers through no logic but their
-reset gate, so a metastable sample has nearly a cycle to settle, as it has on
-its way to the second stage.
+Each port's ready and enable is 0 in every cycle in which the logic behind
+it is in reset. ``seq_ready``, ``seq_enable``, ``ret_enable``, ``ret_credit``
+and ``pass_enable`` are registers gated at the output by the synchronizer's
+output, so they are 0 from the cycle that ends at E2. Each partition's
+``port_rst_n`` pin takes the synchronizer's output as well and clears that
+partition's load-store readies at E2, one edge before its logic.
+``lsu_enable`` is registered from the synchronizer's output and the four
+partition reset registers, so it is 0 from the cycle that ends at E3 and in
+every cycle in which a partition is still in reset. The first stage feeds
+only the second, so a metastable sample has a whole cycle to settle before
+any logic sees it.
 
 Release passes the same stages. The top leaves reset at the second edge after
 the first edge that samples ``rst_n`` high, and the partitions one edge later.
-The first stage releases one edge before the second, so a register cleared
-from both is released with its logic.
+The gates open one cycle before the registers behind them leave reset, so
+each ready and enable rises with its logic.
 
 ``pass_rst_n`` is built the same way and needs the same 2 cycles. Because its
 synchronizer holds the valid stages two cycles after the L1 releases its own
 reset, an operand sent at once would be lost. ``pass_enable`` is set by the
 first clock edge at which both valid stages leave reset, and tells the L1
-when it may send. It is cleared from the first stage at E1, one edge before
-the valid stages.
+when it may send. It is gated by the synchronizer's output, so it is 0 from
+the cycle that ends at E2, in which the valid stages are cleared.
 
 8. Clocks, modes and test
 =========================
@@ -719,7 +718,8 @@ and an output budget the time after it.
 Ports                       Input    Output    Derivation
 ==========================  =======  ========  ===========================================
 ``bc_*``, ``rst_n``,        470 ps   none      half the period, because the top drives
-``port_rst_n``                                 them from registers over up to 250 um
+``port_rst_n``                                 them from registers over up to 250 um,
+                                               ``port_rst_n`` from its reset synchronizer
 ``lsu_*`` inputs            500 ps   none      the top's 470 ps and the 30 ps that the top
                                                keeps for its pass-through wire
 ``lsu_req_ready``,          none     410 ps    the top's 380 ps and the same 30 ps

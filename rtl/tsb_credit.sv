@@ -8,7 +8,6 @@ module tsb_credit
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic port_rst_n,
   input  logic owe,
   input  logic residue_waiting,
   output logic ret_enable,
@@ -22,6 +21,8 @@ module tsb_credit
   logic [COUNT_BITS-1:0] owed_now;
   logic                  issue_initial;
   logic                  issue_owed;
+  logic                  enable_q;
+  logic                  credit_q;
 
   // ---------------------------------------------------------------------------
   // Credit release
@@ -33,17 +34,21 @@ module tsb_credit
   assign issue_initial = ret_enable & (initial_left != '0);
   assign issue_owed    = ~issue_initial & (owed_now != '0) & ~residue_waiting;
 
-  // port_rst_n clears the enable and the credit one edge before rst_n
-  // clears the counts, so neither is 1 while the return path is in reset.
+  // Both outputs are gated by rst_n, which is low for the cycle before the
+  // edge that clears the counts, so neither is 1 while the return path is in
+  // reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      ret_enable <= 1'b0;
-      ret_credit <= 1'b0;
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      credit_q <= 1'b0;
     end else begin
-      ret_enable <= 1'b1;
-      ret_credit <= issue_initial | issue_owed;
+      enable_q <= 1'b1;
+      credit_q <= issue_initial | issue_owed;
     end
   end
+
+  assign ret_enable = enable_q & rst_n;
+  assign ret_credit = credit_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

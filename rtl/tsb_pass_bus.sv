@@ -10,7 +10,6 @@ module tsb_pass_bus
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [PASS_BITS-1:0]  in_data,
@@ -22,12 +21,14 @@ module tsb_pass_bus
   localparam int GATES = PASS_BITS / GATE_BITS;
 
   logic stage1_valid;
+  logic enable_q;
 
   // ---------------------------------------------------------------------------
   // Valid bits and enable
   // ---------------------------------------------------------------------------
-  // port_rst_n clears the enable one edge before rst_n clears the valid
-  // stages, so no operand is sent into a stage that is being cleared.
+  // The enable is gated by rst_n, which is low for the cycle before the edge
+  // that clears the valid stages, so no operand is sent into a stage that is
+  // being cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -39,12 +40,14 @@ module tsb_pass_bus
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      enable <= 1'b0;
+    if (!rst_n) begin
+      enable_q <= 1'b0;
     end else begin
-      enable <= 1'b1;
+      enable_q <= 1'b1;
     end
   end
+
+  assign enable = enable_q & rst_n;
 
   // ---------------------------------------------------------------------------
   // Data stages

@@ -6,8 +6,7 @@
 module tsb_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n,
-  output logic rst_early_n
+  output logic rst_out_n
 );
 
   logic stage1_n;
@@ -21,10 +20,5 @@ module tsb_reset_sync (
   end
 
   assign rst_out_n = stage2_n;
-
-  // The first stage clears the port readies and enables one edge ahead of
-  // the logic behind them. Its release comes one edge before the second
-  // stage's, so a register cleared by either is released with the second.
-  assign rst_early_n = stage1_n;
 
 endmodule

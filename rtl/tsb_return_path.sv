@@ -10,7 +10,6 @@ module tsb_return_path
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
-  input  logic                                          port_rst_n,
   input  logic                                          scan_en,
 
   // texture return
@@ -511,7 +510,6 @@ module tsb_return_path
   tsb_credit u_credit (
     .clk             (clk),
     .rst_n           (rst_n),
-    .port_rst_n      (port_rst_n),
     .owe             (owe),
     .residue_waiting (queue_waiting_next),
     .ret_enable      (ret_enable),

@@ -8,7 +8,6 @@ module tsb_seq_intake
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          port_rst_n,
 
   // sequencer port
   input  logic                          seq_valid,
@@ -34,6 +33,7 @@ module tsb_seq_intake
   localparam int INIT_DELAY = 3;
   localparam int WORD_BITS  = BARRIER_COUNT_BITS - 2;
 
+  logic                                     ready_q;
   logic                                     accept;
   logic [3:0]                               packet_type;
   logic                                     is_descriptor;
@@ -66,15 +66,18 @@ module tsb_seq_intake
   // Ready
   // ---------------------------------------------------------------------------
   // Ready falls after every accepted descriptor write and stays low while the
-  // table's buffer holds it. port_rst_n clears ready one edge before rst_n
-  // clears the decode, so no packet is accepted while the intake is in reset.
+  // table's buffer holds it. The output is gated by rst_n, which is low for
+  // the cycle before the edge that clears the decode, so no packet is
+  // accepted while the intake is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      seq_ready <= 1'b0;
+    if (!rst_n) begin
+      ready_q <= 1'b0;
     end else begin
-      seq_ready <= !(accept && is_descriptor) && !desc_buffer_hold;
+      ready_q <= !(accept && is_descriptor) && !desc_buffer_hold;
     end
   end
+
+  assign seq_ready = ready_q && rst_n;
 
   // ---------------------------------------------------------------------------
   // Swizzle-mode table

@@ -60,17 +60,12 @@ module tsb_top
   localparam int LB = local_bank_bits(NUM_BANKS);
 
   logic rst_sync_n;
-  logic rst_early_n;
   logic pass_rst_sync_n;
-  logic pass_rst_early_n;
   logic part0_rst_n;
   logic part1_rst_n;
   logic part2_rst_n;
   logic part3_rst_n;
-  logic part0_port_rst_n;
-  logic part1_port_rst_n;
-  logic part2_port_rst_n;
-  logic part3_port_rst_n;
+  logic seq_enable_q;
 
   logic                          desc_write;
   logic [TAG_INDEX_BITS-1:0]     desc_write_index;
@@ -119,28 +114,27 @@ module tsb_top
   // Resets and port enables
   // ---------------------------------------------------------------------------
   // Counting the first edge that samples a reset low as E0, the synchronizer's
-  // first stage is low from E0 and its output from E1, so the logic on it is
-  // cleared at E2. The port readies and enables are cleared from the first
-  // stage at E1, and so are 0 in every cycle in which their logic is in reset.
+  // output is low from E1, so the logic on it is cleared at E2. The top's
+  // port readies and enables are gated by that output, so they are 0 from the
+  // cycle that ends at E2. The first stage feeds only the second.
   tsb_reset_sync u_rst_sync (
-    .clk         (gclk),
-    .rst_in_n    (rst_n),
-    .rst_out_n   (rst_sync_n),
-    .rst_early_n (rst_early_n)
+    .clk       (gclk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_sync_n)
   );
 
   tsb_reset_sync u_pass_rst_sync (
-    .clk         (gclk),
-    .rst_in_n    (pass_rst_n),
-    .rst_out_n   (pass_rst_sync_n),
-    .rst_early_n (pass_rst_early_n)
+    .clk       (gclk),
+    .rst_in_n  (pass_rst_n),
+    .rst_out_n (pass_rst_sync_n)
   );
 
-  // Two reset registers for each partition, placed at that partition's pins.
-  // partN_rst_n is low from E2 and clears the partition's logic at E3.
-  // partN_port_rst_n is low from E1 and clears its load-store readies at E2,
-  // so they are 0 from the cycle that ends at E3. The keep attribute stops
-  // synthesis from merging the equal copies.
+  // One reset register for each partition, placed at that partition's pins.
+  // partN_rst_n is low from E2 and clears the partition's logic at E3. The
+  // synchronizer's output goes to each partition's port_rst_n pin as well
+  // and clears its load-store readies at E2, so they are 0 from the cycle
+  // that ends at E3. The keep attribute stops synthesis from merging the
+  // equal copies.
   (* keep *)
   always_ff @(posedge gclk) begin
     part0_rst_n <= rst_sync_n;
@@ -161,28 +155,8 @@ module tsb_top
     part3_rst_n <= rst_sync_n;
   end
 
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    part0_port_rst_n <= rst_early_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    part1_port_rst_n <= rst_early_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    part2_port_rst_n <= rst_early_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    part3_port_rst_n <= rst_early_n;
-  end
-
   // The enables are kept as their own registers so that each is placed at
-  // its port edge. seq_enable is cleared at E1 from the first stage, so it is
+  // its port edge. seq_enable is gated by the synchronizer's output, so it is
   // 0 from the cycle that ends at E2, in which the top's logic is in reset.
   // lsu_enable is cleared at E2 from the synchronizer's output, so it is 0
   // from the cycle that ends at E3, in which the partitions are in reset, and
@@ -190,8 +164,10 @@ module tsb_top
   // readies can first be 1.
   (* keep *)
   always_ff @(posedge gclk) begin
-    seq_enable <= rst_sync_n && rst_early_n;
+    seq_enable_q <= rst_sync_n;
   end
+
+  assign seq_enable = seq_enable_q & rst_sync_n;
 
   (* keep *)
   always_ff @(posedge gclk) begin
@@ -204,7 +180,6 @@ module tsb_top
   tsb_seq_intake u_seq_intake (
     .clk              (gclk),
     .rst_n            (rst_sync_n),
-    .port_rst_n       (rst_early_n),
     .seq_valid        (seq_valid),
     .seq_data         (seq_data),
     .seq_ready        (seq_ready),
@@ -245,7 +220,6 @@ module tsb_top
   ) u_return_path (
     .clk             (gclk),
     .rst_n           (rst_sync_n),
-    .port_rst_n      (rst_early_n),
     .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_data        (ret_data),
@@ -326,7 +300,6 @@ module tsb_top
   tsb_pass_bus u_pass_bus (
     .clk        (gclk),
     .rst_n      (pass_rst_sync_n),
-    .port_rst_n (pass_rst_early_n),
     .scan_en    (scan_en),
     .in_valid   (pass_in_valid),
     .in_data    (pass_in_data),
@@ -350,7 +323,7 @@ module tsb_top
   tsb_part u_part0 (
     .gclk          (gclk),
     .rst_n         (part0_rst_n),
-    .port_rst_n    (part0_port_rst_n),
+    .port_rst_n    (rst_sync_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SCAN_TOP_CHAINS + 0*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
     .scan_out      (scan_out[SCAN_TOP_CHAINS + 0*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
@@ -374,7 +347,7 @@ module tsb_top
   tsb_part u_part1 (
     .gclk          (gclk),
     .rst_n         (part1_rst_n),
-    .port_rst_n    (part1_port_rst_n),
+    .port_rst_n    (rst_sync_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SCAN_TOP_CHAINS + 1*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
     .scan_out      (scan_out[SCAN_TOP_CHAINS + 1*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
@@ -398,7 +371,7 @@ module tsb_top
   tsb_part u_part2 (
     .gclk          (gclk),
     .rst_n         (part2_rst_n),
-    .port_rst_n    (part2_port_rst_n),
+    .port_rst_n    (rst_sync_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SCAN_TOP_CHAINS + 2*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
     .scan_out      (scan_out[SCAN_TOP_CHAINS + 2*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
@@ -422,7 +395,7 @@ module tsb_top
   tsb_part u_part3 (
     .gclk          (gclk),
     .rst_n         (part3_rst_n),
-    .port_rst_n    (part3_port_rst_n),
+    .port_rst_n    (rst_sync_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SCAN_TOP_CHAINS + 3*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
     .scan_out      (scan_out[SCAN_TOP_CHAINS + 3*SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
