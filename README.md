@@ -40,11 +40,16 @@ and with no other change:
   and 8 banks.
 - The port readies and enables fell one edge after the logic behind them
   entered reset, so a packet, a load-store write or an operand could be
-  taken at the edge that cleared it. They are now cleared from the reset
-  synchronizer's first stage, one edge ahead of their logic; each partition
-  has a second reset register and a `port_rst_n` pin for its load-store
-  readies (7ae29d4). `test=reset_edges` fails on de42545 and passes now, at
-  16 and 8 banks.
+  taken at the edge that cleared it. They are now 0 from the cycle before
+  that edge. `test=reset_edges` fails on de42545 and passes now, at 16 and 8
+  banks. The mend laid out in this revision (7ae29d4) took them from the
+  reset synchronizers' first stages, which the top's whole sign-off run
+  failed as a reset crossing (top-signoff-13). Since 1a2878e each first
+  stage feeds only its second, the top's readies and enables are gated by
+  the synchronized reset, and each partition's `port_rst_n` pin takes the
+  synchronized reset and clears its load-store readies one edge ahead of its
+  logic. The top has not been laid out from 1a2878e; the partition's RTL is
+  unchanged by it.
 - Every flow stage but the top's tree estimated clock wires at M5, so the
   top's one repair after global routing timed its M6 and M7 tree at M5.
   load.tcl and load_corners.tcl now estimate each level's clock wires on its
@@ -70,33 +75,41 @@ band's strip, port skew 59.8 ps against 47.15 at 38 registers, and a static
 drop of 0.583% / 0.579% against 0.5%; clock-pin slew now passes. The SLVT
 share of its final netlist is 13.9% of 28,466 cells (vt-part).
 
-The top from this RTL is placed (top-place-17, -129.0 ps in func mode, worst
-ret_valid into seq_ready through the descriptor buffer's drain decision),
-given its tree (top-cts-25, -80.1 ps SS, hold +11.2 ps SS and -2.3 ps FF,
-mean register arrival 615.9 ps) and globally routed (top-grt-27): -205.0 ps
-SS on ret_valid into a staging SRAM's enable, whose clock arrives 210 ps
-before the ports' reference, then -186.5 ps on scan_en into the bus's
-stage-2 clock gates (held constant by sign-off); hold -1.4 ps SS and -21.0
-ps FF after 1,339 hold buffers; 173 overflows before the repair and 466
-after it. The same repair with the tree estimated at M5, as before 7ae29d4,
-on the same tree saw 910 setup and 1,490 hold endpoints against 504 and
-1,350, inserted 1,504 hold buffers against 1,339, and ended at -186.5 ps SS
-and -19.6 ps FF hold (top-grt-28). The top's detailed route needs the
-machine to itself (42.8 GB in top-drt-10) and did not fit beside the
-partition's in this revision, so the top of this RTL has no detailed route,
-GDS, views, whole sign-off run, `levels` check, flat timing, clock slew
-check or final-netlist SLVT figure. Its latest routed layout is still
-top-finish-10, from the RTL before da6d736 and the flow of e5b5a41: setup
--440.5 ps SS on the passing bus, hold -66.6 ps FF, 1,396 slew misses and 9
-LVS shorts by sign-off runs with `--only` (top-signoff-12), and -292.0 ps
-across the boundary by flat timing (flat-timing-10). The whole `signoff run`
-of the top of the earlier flow (top-finish-09) ended SIGNOFF FAIL with 22
-checks passed (top-signoff-11).
+The top from this RTL is placed (top-place-17, -129.0 ps in func mode),
+given its tree (top-cts-25, -80.1 ps SS, hold -2.3 ps FF) and globally
+routed (top-grt-27): -205.0 ps SS on ret_valid into a staging SRAM's
+enable, hold -21.0 ps FF after 1,339 hold buffers, 466 overflows after the
+repair. The same repair with the tree estimated at M5, as before 7ae29d4,
+inserted 1,504 hold buffers and ended at -186.5 ps SS and -19.6 ps FF hold
+(top-grt-28). It was routed in detail as it stood, alone on the machine:
+the router left 1,293 violations after twelve passes in 192 minutes, all at
+x 80 to 100 um and y 250 to 450 um on the west column's edge beside the
+partitions (top-drt-11; 76 on the earlier RTL in top-drt-10). Its whole
+`signoff run` (top-signoff-13, started at 08:15 on 6 jobs) had not ended
+when this commit was made: routing, ir, clocks and levels were
+still running, so the run has no verdict here. Of the checks that had
+ended, 16 passed (bench, gatesim, equiv, coverage, mutants, grid,
+placement, power and macros among them), crossings failed and lvs, drc, slack and
+electrical were open. Crossings fails because the RTL that was laid out
+takes the port readies from the reset synchronizers' first stages, which
+1a2878e mends (not laid out). The open figures: setup -272.8 ps SS at 1,564
+endpoints on the return path's pick (TNS -112.8 ns), -86.5 ps TT and -31.0
+ps FF on ret_valid into a staging SRAM's enable; hold -56.3 ps FF at 1,216
+endpoints, worst pass_in_valid into the passing bus; slew at 997 pins (up
+to 0.98 ns); 157 LVS shorts; DRC markers of M4 and M5 spacing at x 91 to
+94 um, where the router left its violations. The SLVT share of the top's
+final netlist, flat timing and the clock slew check of this layout read
+the sign-off run's netlist and had not run.
 
 RTL freeze was declared at da6d736. The RTL changed after it at 7ae29d4 and
 4e38a27, for the two faults above, each shown by a bench test that fails
-before the change and passes after it; the layouts of this revision come
-from 4e38a27 (the partition's files are unchanged since 7ae29d4). CI runs
+before the change and passes after it, and at 1a2878e, for the reset
+crossing that the top's whole run found. The layouts of this revision come
+from 4e38a27 (the partition's files are unchanged since 7ae29d4, and
+1a2878e changes only the top's). 1a2878e was checked by `signoff run
+--only crossings` on a floorplan database of the top built from it in a
+scratch folder (3 of 3 passed, a stand-in input, not a sign-off result),
+and by the bench, mutants, reset simulation and coverage. CI runs
 the coverage check, and an RTL change needs its reason from a report or a
 failing test in its commit message.
 
@@ -119,11 +132,13 @@ layout of this revision (part-place-09 to part-signoff-13) used the flow of
 tree and global routes (top-place-17 to top-grt-28) the flow and RTL of
 4e38a27; the commits after 4e38a27 change the bench, the models and
 documents, the SLVT check, run records, `signoff/pending` and this README.
-The top's routed figures (top-drt-10 to top-signoff-12, flat-timing-10,
-clock-slew-18) come from the flow of e5b5a41 and the RTL before da6d736.
-Those marked CI were made by `.ci/run` on a clean clone of commit d995d05
-with an empty HOME (16 passed, 0 failed); the last commit that changed code
-is 0a12bc4 (the bench's scan_tile).
+The top's route, finish and views (top-drt-11, top-finish-11) and its
+partial sign-off run (top-signoff-13) used the flow and RTL of 4e38a27,
+from a checkout of 2ebd55b. flat-timing-10 and clock-slew-18 come from the
+flow of e5b5a41 and the RTL before da6d736. Those marked CI were made by
+`.ci/run` on a clean clone of commit 1a2878e with an empty HOME (16
+passed, 0 failed), the last commit that changed code; the commits after it
+change run records, `signoff/pending` and this README.
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they
 are estimates until the layout is extracted.
@@ -135,7 +150,7 @@ are estimates until the layout is extracted.
 | returns per 1,000 cycles, a new descriptor each | reported | 472 | bench, CI |
 | bench runs | all pass | 12 of 12 in sign-off; 7 of 7 in the 8-bank set (its `lsu` run fails and is in no set) | CI |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI |
-| line and branch coverage | at least 90% | 100.0% lines (426/426), 99.3% branches (137/138) | coverage, CI |
+| line and branch coverage | at least 90% | 100.0% lines (418/418), 99.3% branches (137/138) | coverage, CI |
 | partition WNS at placement | within -47 ps | +109.2 ps, TNS 0 | part-place-09, CI |
 | top WNS at placement | within -47 ps | func mode -129.0 ps, TNS -39,496.0 ps (flow constraints -239.5 ps) | top-place-17, open |
 | partition utilization at floorplan | 46% to start | 31.2% (outline sized for routing); 33.2% after placement, 40.1% after global route | part-place-09, CI; part-grt-33 |
@@ -143,7 +158,7 @@ are estimates until the layout is extracted.
 | top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12, top-place-13 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 35,758 + 4 x 19,067 = 112,026 | synthesis of 4e38a27 in the build of part-place-09 and top-place-17 |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
-| SLVT share | at most 35% | partition 13.9% of 28,466 cells of its final netlist; top 5.1% at placement, its final netlist not made from this RTL | part-signoff-13 (vt-part); top-place-17 |
+| SLVT share | at most 35% | partition 13.9% of 28,466 cells of its final netlist; top 5.1% at placement, its final netlist not measured (top-signoff-13 had not ended) | part-signoff-13 (vt-part); top-place-17, open |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +46.4 ps; hold +5.6 ps SS, +2.7 ps FF; 262 buffers on nets over 80 um, 3,361 hold buffers | part-cts-11 |
 | partition global route | no overflow | 0 overflows after the first route; 14 after the two repair rounds, in the west band's strip; setup -67.4 ps SS (TNS -311.6 ps) on the crossbar's select paths, hold +10.0 ps SS and -13.2 ps FF on the routes | part-grt-33, open |
@@ -153,11 +168,11 @@ are estimates until the layout is extracted.
 | partition power and static IR drop | per limits | 74.6 mW; 0.583% VDD, 0.579% VSS against 0.5% | part-signoff-13, open |
 | top clock tree | met at SS and FF | flow constraints SS -80.1 ps (TNS -1.2 ns), FF +88.1 ps; hold +11.2 ps SS, -2.3 ps FF; estimated at M6; mean register arrival 615.9 ps SS; 7,553 buffers on nets over 100 um | top-cts-25, open |
 | top global route | no overflow | 173 overflows after the first route, 466 after the repair; setup -205.0 ps SS on ret_valid into a staging SRAM's enable (TNS -74.9 ns), -55.4 ps FF; hold -1.4 ps SS, -21.0 ps FF; repair timed with the tree at M6 (with it at M5 on the same tree: -186.5 ps SS, hold -19.6 ps FF, 165 more hold buffers, top-grt-28) | top-grt-27, open |
-| top detailed route | clean | this RTL not routed in detail; on the flow of e5b5a41 and the RTL before da6d736: 76 router violations after twelve passes, on the west column's edge beside the partitions | top-drt-10, open |
-| top extracted timing | met at SS and FF | this RTL not extracted; on top-finish-10 (RTL before da6d736): SS setup -440.5 ps (2,843 endpoints) on the passing bus, hold -66.6 ps FF (1,097 endpoints); 1,396 slew misses | top-signoff-12 (partial run), open |
-| top static IR drop | 1.5% | 7.50% VDD and 7.05% VSS on the layout of top-finish-09, at the single feed node of u_part1 and u_part3 | top-signoff-11, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | not run on this RTL; on the RTL before da6d736: GDS and views of top-finish-10, and a whole run on top-finish-09 that ended SIGNOFF FAIL with 22 checks passed | top-finish-10, top-signoff-11, open |
-| flat timing and clock-pin slew, routed | met | not run on this RTL, since the top is not routed; on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS and -292.0 ps SS across the boundary, hold -66.6 ps FF; 407 clock pins over 60 ps (worst 407.7 ps at a partition's clock root); the partition of this RTL alone: 69 tree pins over 60 ps at the typical corner, worst 190.2 ps, sink pins within 60 ps (clock-slew-20) | flat-timing-10, clock-slew-18, clock-slew-20, open |
+| top detailed route | clean | 1,293 router violations after twelve passes (358 shorts), all at x 80 to 100 um, y 250 to 450 um on the west column's edge | top-drt-11, open |
+| top extracted timing | met at SS and FF | setup -272.8 ps SS (1,564 endpoints, TNS -112.8 ns) on the return path's pick, -86.5 ps TT, -31.0 ps FF; hold -56.3 ps FF (1,216 endpoints) from pass_in_valid, -15.9 ps SS; slew at 997 pins up to 0.98 ns | top-signoff-13, open |
+| top static IR drop | 1.5% | not yet read on this layout (top-signoff-13 had not ended); 7.50% VDD and 7.05% VSS on top-finish-09, at the single feed node of u_part1 and u_part3 | top-signoff-11, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of top-finish-11 (RTL of 4e38a27); whole run not ended at this commit: 16 passed, crossings failed (mended in 1a2878e, not laid out), lvs 157 shorts, drc, slack and electrical open; routing, ir, clocks, levels still running | top-finish-11, top-signoff-13, open |
+| flat timing and clock-pin slew, routed | met | not run on the top of this revision; on the layouts of the flow of e5b5a41 (top-finish-10, part-finish-13): func setup -440.5 ps SS and -292.0 ps SS across the boundary, hold -66.6 ps FF; 407 clock pins over 60 ps; the partition of this RTL alone: 69 tree pins over 60 ps at the typical corner, worst 190.2 ps (clock-slew-20) | flat-timing-10, clock-slew-18, clock-slew-20, open |
 
 Closed: the specification and interface, review table, macro map, both
 Murphi models (`make model`), the reference model, full-size RTL of every
@@ -187,18 +202,19 @@ Open:
   port registers;
 - the partition's static drop of 0.583% / 0.579% against 0.5%
   (part-signoff-13), by the bank channels at x 56.2 um;
-- the top from this RTL is built through global routing only (top-grt-27):
-  setup -205.0 ps SS on ret_valid into the staging SRAMs, whose clock
-  arrives 210 ps before the ports' reference, -186.5 ps on scan_en into the
-  bus's clock gates, TNS -74.9 ns, hold -21.0 ps FF, 466 overflows. Its
-  detailed route, GDS, views, whole sign-off run, `levels` check, flat
-  timing, clock slew check and SLVT check of its final netlist are still to
-  run;
-- the top's routing and timing on its latest routed layout (top-finish-10,
-  RTL before da6d736): 76 router violations and 9 LVS shorts, setup -440.5
-  ps SS on the passing bus, hold -66.6 ps FF, 1,396 slew misses; and its
-  static drop of 7.50% / 7.05% against 1.5% on top-finish-09, set by the one
-  node at which each partition's whole current enters the top's grid;
+- the top's layout from 1a2878e: the layout of this revision is from
+  4e38a27 and fails crossings; synthesis to sign-off of the top has to be
+  run again;
+- the top's routing and timing on the layout of this revision (top-drt-11,
+  top-signoff-13): 1,293 router violations on the west column's edge, 157
+  LVS shorts and DRC markers there, setup -272.8 ps SS on the return path's
+  pick, hold -56.3 ps FF at 1,216 endpoints, slew at 997 pins; no ECO ran;
+- the rest of top-signoff-13 (routing, ir, clocks, levels), the
+  SLVT share of the top's final netlist, flat timing and the clock slew
+  check on this layout, which had not ended or not started when this README
+  was written; the static drop was 7.50% / 7.05% against 1.5% on
+  top-finish-09, set by the one node at which each partition's whole
+  current enters the top's grid;
 - the top's core size is a fixed setting (228.1 x 590.2 um), not derived
   from the partition's outline;
 - the levels check of the top, which needs the partition's run to say PASS;
