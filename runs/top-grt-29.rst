@@ -76,9 +76,17 @@ The layout of 1a2878e ends its global route with fewer overflows than that
 of 4e38a27, in the same strip, and with worse timing: one register,
 ``bc_valid``, is clocked 246 ps after the mean, and the repair's hold round
 inserted one buffer at each of its 2,044 endpoints and left -73.8 ps at FF.
-In the tree stage the hold round of this run inserted 5,022 buffers where
-``top-cts-25`` inserted 69 for 5,225 failing endpoints. Why the two tree
-runs differ that much was not found.
+In the tree stage the hold round of this run inserted 5,022 buffers. An
+earlier reading of ``top-cts-25``'s log gave it 69 for 5,225 failing
+endpoints; that figure counts only the last two of the messages that
+report inserted hold buffers. Its progress table reaches 4,617 buffers in
+the first pass, and its database holds 5,847 cells named ``hold``, so the
+two tree stages insert hold buffers in like numbers. In the padded tree
+database of ``top-cts-28`` (4,988 hold cells), 2,371 of them drive scan
+inputs in ``u_return_path`` and 1,207 inputs of ``u_pass_bus`` registers
+(921 data inputs from the ``pass_in_data`` ports, 286 scan inputs); the
+shift paths sampled there run between staging entries whose clock gates
+stand about 50 ps apart in the tree at FF.
 
 The cells of the strip next to the partitions' west edge were counted on
 the filled layout of ``top-drt-11``: x 92 to 96 um holds 5,324 cells

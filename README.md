@@ -123,8 +123,11 @@ in each legalization, which spreads the length and placement buffers on
 that edge: the first global route of the same RTL leaves 31 overflows
 instead of 131, 20 of them on M2 to M5 instead of 95, and 9 congested
 regions on the edge instead of 95, with setup -288.0 ps SS and hold -102.5
-ps FF before the repair (top-place-20, top-cts-28, top-grt-31; the repair
-round was still running when this README was written). The partition's
+ps FF before the repair (top-place-20, top-cts-28, top-grt-31). Its repair
+round, run to its end in top-grt-32, leaves 298 overflows (38 on M2 to M5,
+260 on M6 and M7; 339 in top-grt-29), setup -220.4 ps SS on the return
+path's pick, whose launch register is clocked 216 ps after its capture
+register, and hold -90.1 ps FF after 2,106 hold buffers. The partition's
 whole run was made again at ef4cb43 (part-signoff-14), with the
 same figures as part-signoff-13, so that the top's levels check reads a
 run of the current files.
@@ -166,7 +169,8 @@ from a checkout of 2ebd55b; flat-timing-11 and clock-slew-21 ran on those
 layouts from a checkout of d89c5e4. The top's placement, tree and global
 route of 1a2878e (top-place-18 to top-grt-29) and the trial top-grt-30 ran
 from a checkout of d89c5e4 (flow of 7ae29d4, RTL of 1a2878e), top-place-20
-to top-grt-31 from fe7e73e with the buffer padding of d41357a, and
+to top-grt-31 from fe7e73e with the buffer padding of d41357a,
+top-grt-32 (the same stage run to its end) from 6299745, and
 part-signoff-14 from ef4cb43. Those marked CI were made by
 `.ci/run` on a clean clone of commit 831703e with an empty HOME (16
 passed, 0 failed, 39 min); the last commit that changed the flow is
@@ -201,7 +205,7 @@ are estimates until the layout is extracted.
 | partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views SS, TT, FF from the RTL of 7ae29d4; SIGNOFF OPEN with 20 checks passed, lock among them; every miss is in `signoff/pending` | part-finish-15, part-signoff-13, open |
 | partition power and static IR drop | per limits | 74.6 mW; 0.583% VDD, 0.579% VSS against 0.5% | part-signoff-13, open |
 | top clock tree | met at SS and FF | SS -151.6 ps (TNS -32.3 ns), FF +73.9 ps; hold +7.7 ps SS, -2.0 ps FF; estimated at M6; mean register arrival 624.9 ps SS; 7,763 buffers on nets over 100 um, 5,022 hold buffers | top-cts-26, open |
-| top global route | no overflow | with padded buffers, 31 overflows after the first route, setup -288.0 ps SS and hold -102.5 ps FF before the repair (top-grt-31, repair not ended); without, 131 overflows after the first route, 339 after the repair, on the west column's edge; setup -337.0 ps SS from u_return_path.bc_valid into u_part3 (TNS -65.6 ns), +1.7 ps FF; hold -39.6 ps SS, -73.8 ps FF after 2,044 hold buffers (on 4e38a27: 466 overflows, -205.0 ps SS, -21.0 ps FF, top-grt-27) | top-grt-29, open |
+| top global route | no overflow | with padded buffers, 31 overflows after the first route, setup -288.0 ps SS and hold -102.5 ps FF before the repair (top-grt-31); after it 298 overflows, 260 of them on M6 and M7, setup -220.4 ps SS on the return path's pick (TNS -84.9 ns), hold -24.5 ps SS, -90.1 ps FF after 2,106 hold buffers (top-grt-32); without, 131 overflows after the first route, 339 after the repair, on the west column's edge; setup -337.0 ps SS from u_return_path.bc_valid into u_part3 (TNS -65.6 ns), +1.7 ps FF; hold -39.6 ps SS, -73.8 ps FF after 2,044 hold buffers (on 4e38a27: 466 overflows, -205.0 ps SS, -21.0 ps FF, top-grt-27) | top-grt-32, open |
 | top detailed route | clean | not run from 1a2878e; from 4e38a27: 1,293 router violations after twelve passes (358 shorts), all at x 80 to 100 um, y 250 to 450 um on the west column's edge | top-drt-11, open |
 | top extracted timing | met at SS and FF | not run from 1a2878e; from 4e38a27: setup -272.8 ps SS (1,564 endpoints, TNS -112.8 ns) on the return path's pick, -86.5 ps TT, -31.0 ps FF; hold -56.3 ps FF (1,216 endpoints) from pass_in_valid, -15.9 ps SS; slew at 997 pins up to 0.98 ns | top-signoff-13, open |
 | top static IR drop | 1.5% | 7.49% VDD and 7.04% VSS, at the single feed node of u_part1 and u_part0 | top-signoff-13, open |
@@ -237,10 +241,9 @@ Open:
 - the partition's static drop of 0.583% / 0.579% against 0.5%
   (part-signoff-13), by the bank channels at x 56.2 um;
 - the top's layout from 1a2878e: placed and globally routed with padded
-  buffers to its first route (top-grt-31: 31 overflows, 125 and 132 of the
-  router's on M6 and M7, -288.0 ps SS and -102.5 ps FF before the repair)
-  but not repaired to the end, routed in detail, filled, viewed or signed
-  off; the routed layout of this revision is from 4e38a27 and fails
+  buffers (top-grt-32: 298 overflows after the repair, 260 of them on M6
+  and M7, -220.4 ps SS and -90.1 ps FF hold), but not routed in detail,
+  filled, viewed or signed off; the routed layout of this revision is from 4e38a27 and fails
   crossings;
 - the top's routing and timing on the layout of this revision (top-drt-11,
   top-signoff-13): 1,293 router violations on the west column's edge, 157
