@@ -168,24 +168,24 @@ View                   Levels and corners           Status
 GDS                    ``tsb_part``                 built, with the router's
                                                     violations (part-finish-15)
 GDS                    ``tsb_top``                  built, with the router's
-                                                    violations (top-finish-11)
+                                                    violations (top-finish-12)
 LEF abstract           ``tsb_part``                 built (part-finish-15)
-LEF abstract           ``tsb_top``                  built (top-finish-11)
+LEF abstract           ``tsb_top``                  built (top-finish-12)
 Liberty                ``tsb_part``, SS, TT, FF     built (part-finish-15)
-Liberty                ``tsb_top``, SS, TT, FF      built (top-finish-11)
+Liberty                ``tsb_top``, SS, TT, FF      built (top-finish-12)
 gate netlist           ``tsb_part``                 built (part-finish-15)
-gate netlist           ``tsb_top``                  built (top-finish-11)
+gate netlist           ``tsb_top``                  built (top-finish-12)
 SPEF                   ``tsb_part``, each corner    built (part-finish-15)
-SPEF                   ``tsb_top``, each corner     built (top-finish-11)
+SPEF                   ``tsb_top``, each corner     built (top-finish-12)
 SDC                    both levels, func and shift  written
 =====================  ===========================  ==================================
 
 The views are built by ``make views-part`` and ``make views-top``. None is
 signed off: each comes from a layout that still holds router violations.
 The partition's views (part-finish-15) come from the RTL of 7ae29d4, which
-is the partition's RTL now. The top's views (top-finish-11) come from the
-RTL of 4e38a27; the top's RTL changed after it (1a2878e) and has not been
-laid out since. The top's view stage writes its LEF abstract, its SPEF and
+is the partition's RTL now. The top's views (top-finish-12) come from the
+RTL of 1a2878e, which is the top's RTL now, and have not been through a
+sign-off run. The top's view stage writes its LEF abstract, its SPEF and
 its Liberty view at each corner.
 
 8. Scan

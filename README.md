@@ -14,7 +14,7 @@ all, at 943 ps (1.06 GHz) at SS 0.63 V 100 C.
 
 ![tsb_part from the RTL of 7ae29d4, routed in twenty passes (261 router violations left, 247 of them in the west band's strip) and filled (part-drt-16, part-finish-15)](runs/img/tsb_part_route.png)
 
-![tsb_top from the RTL of 7ae29d4 and 4e38a27, routed in twelve passes (1,293 router violations left on the west column's edge) and filled with the partition of part-finish-15 (top-drt-11, top-finish-11)](runs/img/tsb_top_route.png)
+![tsb_top from the RTL of 1a2878e with padded buffers, routed in twelve passes (326 router violations left, 294 of them on the west column's edge) and filled with the partition of part-finish-15 (top-drt-12, top-finish-12)](runs/img/tsb_top_route.png)
 
 ![tsb_top placed from the RTL of 1a2878e with padded buffers, with BUFx12f passing bus repeaters in the three channels and under the north band (top-place-20)](runs/img/tsb_top_place.png)
 
@@ -127,7 +127,16 @@ ps FF before the repair (top-place-20, top-cts-28, top-grt-31). Its repair
 round, run to its end in top-grt-32, leaves 298 overflows (38 on M2 to M5,
 260 on M6 and M7; 339 in top-grt-29), setup -220.4 ps SS on the return
 path's pick, whose launch register is clocked 216 ps after its capture
-register, and hold -90.1 ps FF after 2,106 hold buffers. The partition's
+register, and hold -90.1 ps FF after 2,106 hold buffers. That layout was
+routed in detail alone on the machine (top-drt-12): the router left 326
+violations after twelve passes in 159 minutes (1,293 on the layout of
+4e38a27), 294 of them at x 84 to 97 um on the west column's edge. It was
+filled and merged with the partition's GDS (top-finish-12): the flow's
+extraction reads -358.7 ps SS (TNS -152.4 ns) on the return path's pick,
+whose launch register is clocked 194 ps after its capture register, +23.2
+ps FF, and hold -51.5 ps SS and -92.9 ps FF. Its SLVT share is 7.1% of
+71,446 cells, by `scripts/check_vt.py` on the finish stage's netlist. No
+sign-off run has been made on it. The partition's
 whole run was made again at ef4cb43 (part-signoff-14), with the
 same figures as part-signoff-13, so that the top's levels check reads a
 run of the current files.
@@ -170,13 +179,14 @@ layouts from a checkout of d89c5e4. The top's placement, tree and global
 route of 1a2878e (top-place-18 to top-grt-29) and the trial top-grt-30 ran
 from a checkout of d89c5e4 (flow of 7ae29d4, RTL of 1a2878e), top-place-20
 to top-grt-31 from fe7e73e with the buffer padding of d41357a,
-top-grt-32 (the same stage run to its end) from 6299745, and
+top-grt-32 (the same stage run to its end), top-drt-12 and top-finish-12
+from 6299745, and
 part-signoff-14 from ef4cb43. Those marked CI were made by
-`.ci/run` on a clean clone of commit 831703e with an empty HOME (16
-passed, 0 failed, 39 min); the last commit that changed the flow is
+`.ci/run` on a clean clone of commit 6299745 with an empty HOME (16
+passed, 0 failed, 37 min); the last commit that changed the flow is
 d41357a (buffer padding in the top's settings), the last that changed the
-RTL 1a2878e, and the commits after 831703e change only this README,
-run records and the top's placement picture.
+RTL 1a2878e, and the commits after 6299745 change only this README,
+run records and the top's routed picture.
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they
 are estimates until the layout is extracted.
@@ -196,7 +206,7 @@ are estimates until the layout is extracted.
 | top outline | about 230 x 510 um | 230.3 x 592.4 um, partitions 5.4 um from the east edge | top-place-12, top-place-13 |
 | cells at synthesis, top and 4 partitions | about 103,000 | 35,690 + 4 x 19,067 = 111,958 | synthesis of 1a2878e in the build of part-place-09 and top-place-18 |
 | scan chains | 8 and 12, at most 800 flops | 8 of up to 550; 12 of up to 727 | CI; top-place-10 |
-| SLVT share | at most 35% | partition 13.9% of 28,466 cells of its final netlist; top 7.0% of 71,293 cells of the final netlist of top-finish-11 (RTL of 4e38a27) | part-signoff-13 (vt-part); top-signoff-13 (vt-top) |
+| SLVT share | at most 35% | partition 13.9% of 28,466 cells of its final netlist (RTL of 7ae29d4, the partition's current RTL); top 7.1% of 71,446 cells of the final netlist of top-finish-12 (RTL of 1a2878e; check_vt.py on the finish stage's netlist, not through a sign-off run); 7.0% of 71,293 on top-finish-11 (RTL of 4e38a27) | part-signoff-13 (vt-part); top-finish-12; top-signoff-13 (vt-top) |
 | withdrawn 256x64 in any flow list or netlist | none | none | check-withdrawn, CI |
 | partition setup and hold after the clock tree | met at SS and FF | SS +46.4 ps; hold +5.6 ps SS, +2.7 ps FF; 262 buffers on nets over 80 um, 3,361 hold buffers | part-cts-11 |
 | partition global route | no overflow | 0 overflows after the first route; 14 after the two repair rounds, in the west band's strip; setup -67.4 ps SS (TNS -311.6 ps) on the crossbar's select paths, hold +10.0 ps SS and -13.2 ps FF on the routes | part-grt-33, open |
@@ -206,8 +216,8 @@ are estimates until the layout is extracted.
 | partition power and static IR drop | per limits | 74.6 mW; 0.583% VDD, 0.579% VSS against 0.5% | part-signoff-13, open |
 | top clock tree | met at SS and FF | SS -151.6 ps (TNS -32.3 ns), FF +73.9 ps; hold +7.7 ps SS, -2.0 ps FF; estimated at M6; mean register arrival 624.9 ps SS; 7,763 buffers on nets over 100 um, 5,022 hold buffers | top-cts-26, open |
 | top global route | no overflow | with padded buffers, 31 overflows after the first route, setup -288.0 ps SS and hold -102.5 ps FF before the repair (top-grt-31); after it 298 overflows, 260 of them on M6 and M7, setup -220.4 ps SS on the return path's pick (TNS -84.9 ns), hold -24.5 ps SS, -90.1 ps FF after 2,106 hold buffers (top-grt-32); without, 131 overflows after the first route, 339 after the repair, on the west column's edge; setup -337.0 ps SS from u_return_path.bc_valid into u_part3 (TNS -65.6 ns), +1.7 ps FF; hold -39.6 ps SS, -73.8 ps FF after 2,044 hold buffers (on 4e38a27: 466 overflows, -205.0 ps SS, -21.0 ps FF, top-grt-27) | top-grt-32, open |
-| top detailed route | clean | not run from 1a2878e; from 4e38a27: 1,293 router violations after twelve passes (358 shorts), all at x 80 to 100 um, y 250 to 450 um on the west column's edge | top-drt-11, open |
-| top extracted timing | met at SS and FF | not run from 1a2878e; from 4e38a27: setup -272.8 ps SS (1,564 endpoints, TNS -112.8 ns) on the return path's pick, -86.5 ps TT, -31.0 ps FF; hold -56.3 ps FF (1,216 endpoints) from pass_in_valid, -15.9 ps SS; slew at 997 pins up to 0.98 ns | top-signoff-13, open |
+| top detailed route | clean | from 1a2878e with padded buffers: 326 router violations after twelve passes (88 shorts), 294 at x 84 to 97 um, y 308 to 421 um on the west column's edge and 32 at x 36 to 40 um; from 4e38a27: 1,293 (358 shorts), all at x 80 to 100 um | top-drt-12, open |
+| top extracted timing | met at SS and FF | from 1a2878e, the flow's extraction only (no sign-off run): setup -358.7 ps SS (TNS -152.4 ns) on the return path's pick, +23.2 ps FF; hold -51.5 ps SS, -92.9 ps FF (top-finish-12); from 4e38a27, sign-off: setup -272.8 ps SS (1,564 endpoints, TNS -112.8 ns) on the return path's pick, -86.5 ps TT, -31.0 ps FF; hold -56.3 ps FF (1,216 endpoints) from pass_in_valid, -15.9 ps SS; slew at 997 pins up to 0.98 ns | top-signoff-13, open |
 | top static IR drop | 1.5% | 7.49% VDD and 7.04% VSS, at the single feed node of u_part1 and u_part0 | top-signoff-13, open |
 | top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of top-finish-11 (RTL of 4e38a27); SIGNOFF FAIL with 20 checks passed: crossings failed (mended in 1a2878e, not laid out), routing failed (1,291 violations); ir, drc, lvs, slack, clocks, electrical and levels open | top-finish-11, top-signoff-13, open |
 | flat timing and clock-pin slew, routed | met | on top-finish-11 and part-finish-15: func setup -272.8 ps SS at 1,801 endpoints, -234.6 ps SS across the boundary, hold -55.0 ps FF at 1,410 endpoints (-53.7 ps across the boundary); 407 clock pins of the top over 60 ps at the typical corner (worst 235.8 ps at a tree pin, 136.1 ps at a sink) and 69 tree pins of the partition's (worst 190.2 ps) | flat-timing-11, clock-slew-21, open |
@@ -240,11 +250,13 @@ Open:
   port registers;
 - the partition's static drop of 0.583% / 0.579% against 0.5%
   (part-signoff-13), by the bank channels at x 56.2 um;
-- the top's layout from 1a2878e: placed and globally routed with padded
-  buffers (top-grt-32: 298 overflows after the repair, 260 of them on M6
-  and M7, -220.4 ps SS and -90.1 ps FF hold), but not routed in detail,
-  filled, viewed or signed off; the routed layout of this revision is from 4e38a27 and fails
-  crossings;
+- the top's layout from 1a2878e: routed with padded buffers and filled
+  (top-drt-12, top-finish-12): 326 router violations, 294 of them on the
+  west column's edge; the flow's extraction reads -358.7 ps SS on the
+  return path's pick, whose launch registers are clocked about 200 ps after
+  their capture registers on the routed tree, and -92.9 ps FF hold; no
+  sign-off run has been made on it, and the last whole run of the top
+  (top-signoff-13) is of the layout of 4e38a27, which fails crossings;
 - the top's routing and timing on the layout of this revision (top-drt-11,
   top-signoff-13): 1,293 router violations on the west column's edge, 157
   LVS shorts and DRC markers there, setup -272.8 ps SS on the return path's
@@ -260,7 +272,7 @@ Open:
 - `make signoff` itself, which has not been run as one command from an empty
   build folder: this revision's layouts were made by their make targets in
   an empty build folder, the partition's through its whole run and the top's
-  through global routing;
+  through its finish and views;
 - the repair of a routed layout: `eco.tcl` is not part of the flow, since
   neither an incremental reroute (eco-03) nor a whole new route (eco-04)
   kept its repair;
