@@ -144,12 +144,13 @@ run of the current files.
 RTL freeze was declared at da6d736. The RTL changed after it at 7ae29d4 and
 4e38a27, for the two faults above, each shown by a bench test that fails
 before the change and passes after it, and at 1a2878e, for the reset
-crossing that the top's whole run found. The layouts of this revision come
-from 4e38a27 (the partition's files are unchanged since 7ae29d4, and
-1a2878e changes only the top's). 1a2878e was checked by `signoff run
---only crossings` on a floorplan database of the top built from it in a
-scratch folder (3 of 3 passed, a stand-in input, not a sign-off result),
-and by the bench, mutants, reset simulation and coverage. CI runs
+crossing that the top's whole run found. The partition's layout comes
+from 7ae29d4 (its files are unchanged since), the top's last signed-off
+layout from 4e38a27 and its routed layout from 1a2878e (top-finish-12).
+`signoff run --only crossings` on that routed layout passes its three
+crossing items (top-crossings-02), so the pending row for crossings is
+removed; 1a2878e was also checked by the bench, mutants, reset simulation
+and coverage. CI runs
 the coverage check, and an RTL change needs its reason from a report or a
 failing test in its commit message.
 
@@ -179,8 +180,8 @@ layouts from a checkout of d89c5e4. The top's placement, tree and global
 route of 1a2878e (top-place-18 to top-grt-29) and the trial top-grt-30 ran
 from a checkout of d89c5e4 (flow of 7ae29d4, RTL of 1a2878e), top-place-20
 to top-grt-31 from fe7e73e with the buffer padding of d41357a,
-top-grt-32 (the same stage run to its end), top-drt-12 and top-finish-12
-from 6299745, and
+top-grt-32 (the same stage run to its end), top-drt-12, top-finish-12 and
+top-crossings-02 from 6299745, and
 part-signoff-14 from ef4cb43. Those marked CI were made by
 `.ci/run` on a clean clone of commit 6299745 with an empty HOME (16
 passed, 0 failed, 37 min); the last commit that changed the flow is
@@ -219,7 +220,7 @@ are estimates until the layout is extracted.
 | top detailed route | clean | from 1a2878e with padded buffers: 326 router violations after twelve passes (88 shorts), 294 at x 84 to 97 um, y 308 to 421 um on the west column's edge and 32 at x 36 to 40 um; from 4e38a27: 1,293 (358 shorts), all at x 80 to 100 um | top-drt-12, open |
 | top extracted timing | met at SS and FF | from 1a2878e, the flow's extraction only (no sign-off run): setup -358.7 ps SS (TNS -152.4 ns) on the return path's pick, +23.2 ps FF; hold -51.5 ps SS, -92.9 ps FF (top-finish-12); from 4e38a27, sign-off: setup -272.8 ps SS (1,564 endpoints, TNS -112.8 ns) on the return path's pick, -86.5 ps TT, -31.0 ps FF; hold -56.3 ps FF (1,216 endpoints) from pass_in_valid, -15.9 ps SS; slew at 997 pins up to 0.98 ns | top-signoff-13, open |
 | top static IR drop | 1.5% | 7.49% VDD and 7.04% VSS, at the single feed node of u_part1 and u_part0 | top-signoff-13, open |
-| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of top-finish-11 (RTL of 4e38a27); SIGNOFF FAIL with 20 checks passed: crossings failed (mended in 1a2878e, not laid out), routing failed (1,291 violations); ir, drc, lvs, slack, clocks, electrical and levels open | top-finish-11, top-signoff-13, open |
+| top GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views of top-finish-11 (RTL of 4e38a27); SIGNOFF FAIL with 20 checks passed: crossings failed (mended in 1a2878e; `--only crossings` passes its crossing items on top-finish-12, top-crossings-02), routing failed (1,291 violations); ir, drc, lvs, slack, clocks, electrical and levels open | top-finish-11, top-signoff-13, open |
 | flat timing and clock-pin slew, routed | met | on top-finish-11 and part-finish-15: func setup -272.8 ps SS at 1,801 endpoints, -234.6 ps SS across the boundary, hold -55.0 ps FF at 1,410 endpoints (-53.7 ps across the boundary); 407 clock pins of the top over 60 ps at the typical corner (worst 235.8 ps at a tree pin, 136.1 ps at a sink) and 69 tree pins of the partition's (worst 190.2 ps) | flat-timing-11, clock-slew-21, open |
 
 Closed: the specification and interface, review table, macro map, both
@@ -256,7 +257,8 @@ Open:
   return path's pick, whose launch registers are clocked about 200 ps after
   their capture registers on the routed tree, and -92.9 ps FF hold; no
   sign-off run has been made on it, and the last whole run of the top
-  (top-signoff-13) is of the layout of 4e38a27, which fails crossings;
+  (top-signoff-13) is of the layout of 4e38a27, which fails crossings,
+  while the crossing items pass on top-finish-12 (top-crossings-02);
 - the top's routing and timing on the layout of this revision (top-drt-11,
   top-signoff-13): 1,293 router violations on the west column's edge, 157
   LVS shorts and DRC markers there, setup -272.8 ps SS on the return path's
