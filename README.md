@@ -111,9 +111,8 @@ hold buffers) and globally routed (top-grt-29): 131 overflows after the
 first route, 87 of its 106 congested regions again at x 88 to 96 um on the
 west column's edge, and 339 after the repair; setup -337.0 ps SS from
 `u_return_path.bc_valid`, whose clock arrives 246 ps after the mean, into
-u_part3; hold -73.8 ps FF after 2,044 hold buffers. It has not been routed
-in detail, filled or signed off: the detailed route alone took 192 minutes
-on the previous RTL. A trial that cut the rows for 6.48 um west of the
+u_part3; hold -73.8 ps FF after 2,044 hold buffers. That layout, without
+the buffer padding below, was not routed in detail. A trial that cut the rows for 6.48 um west of the
 partitions, so that the strip there held no cells, rails or via stacks,
 moved the congestion to the corners of the channels between the partitions
 and raised it to 229 overflows, with setup -378.1 ps SS before the repair
