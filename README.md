@@ -48,7 +48,8 @@ and with no other change:
   stage feeds only its second, the top's readies and enables are gated by
   the synchronized reset, and each partition's `port_rst_n` pin takes the
   synchronized reset and clears its load-store readies one edge ahead of its
-  logic. The top has not been laid out from 1a2878e; the partition's RTL is
+  logic. The top of 1a2878e is routed and filled (top-finish-12) but not
+  signed off; the partition's RTL is
   unchanged by it.
 - Every flow stage but the top's tree estimated clock wires at M5, so the
   top's one repair after global routing timed its M6 and M7 tree at M5.
@@ -92,7 +93,7 @@ routing failed, and ir, drc, lvs, slack, clocks, electrical and levels are
 open. Routing fails, not open, because the run started before the top's
 routing row was added to `signoff/pending`. Crossings fails because the RTL that was laid out
 takes the port readies from the reset synchronizers' first stages, which
-1a2878e mends (not laid out). The open figures: setup -272.8 ps SS at 1,564
+1a2878e mends (its crossing items pass on top-finish-12, top-crossings-02). The open figures: setup -272.8 ps SS at 1,564
 endpoints on the return path's pick (TNS -112.8 ns), -86.5 ps TT and -31.0
 ps FF on ret_valid into a staging SRAM's enable; hold -56.3 ps FF at 1,216
 endpoints, worst pass_in_valid into the passing bus; slew at 997 pins (up
@@ -112,7 +113,8 @@ first route, 87 of its 106 congested regions again at x 88 to 96 um on the
 west column's edge, and 339 after the repair; setup -337.0 ps SS from
 `u_return_path.bc_valid`, whose clock arrives 246 ps after the mean, into
 u_part3; hold -73.8 ps FF after 2,044 hold buffers. That layout, without
-the buffer padding below, was not routed in detail. A trial that cut the rows for 6.48 um west of the
+the buffer padding below, was not routed in detail. A trial that cut the
+rows for 6.48 um west of the
 partitions, so that the strip there held no cells, rails or via stacks,
 moved the congestion to the corners of the channels between the partitions
 and raised it to 229 overflows, with setup -378.1 ps SS before the repair
