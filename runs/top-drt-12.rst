@@ -65,9 +65,10 @@ run has been made on this layout.
 The padding cut the router's violations from 1,293 to 326, and 294 of them
 still lie on the west column's edge, where the global route left its
 congested regions. Timing is worse than on the layout of 4e38a27, and both
-worst paths start at registers of the return path that are clocked about
-200 ps (``ag_bank``) and 290 ps (``bc_valid``) after their capture
-registers; at global route the same pick's launch was 216 ps late
+worst paths start at registers of the return path that are clocked late:
+``ag_bank[77]`` 194 ps after its capture register, and ``bc_valid`` at
+912.4 ps, 288 ps after the tree stage's mean register arrival of 624.9 ps
+(``top-cts-28``); at global route the same pick's launch was 216 ps late
 (``top-grt-32``). The repair after global routing ran on placement
 estimates, on which those endpoints were not the worst, and nothing
 repairs after the detailed route. Hold at FF is -92.9 ps, against -90.1

@@ -260,8 +260,8 @@ Open:
   sign-off run has been made on it, and the last whole run of the top
   (top-signoff-13) is of the layout of 4e38a27, which fails crossings,
   while the crossing items pass on top-finish-12 (top-crossings-02);
-- the top's routing and timing on the layout of this revision (top-drt-11,
-  top-signoff-13): 1,293 router violations on the west column's edge, 157
+- the top's routing and timing on its last signed-off layout, of 4e38a27
+  (top-drt-11, top-signoff-13): 1,293 router violations on the west column's edge, 157
   LVS shorts and DRC markers there, setup -272.8 ps SS on the return path's
   pick, hold -56.3 ps FF at 1,216 endpoints, slew at 997 pins; no ECO ran;
 - the rest of top-signoff-13: port skew 194.3 ps SS against 47.15 and
