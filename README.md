@@ -184,11 +184,10 @@ to top-grt-31 from fe7e73e with the buffer padding of d41357a,
 top-grt-32 (the same stage run to its end), top-drt-12, top-finish-12 and
 top-crossings-02 from 6299745, and
 part-signoff-14 from ef4cb43. Those marked CI were made by
-`.ci/run` on a clean clone of commit 6299745 with an empty HOME (16
-passed, 0 failed, 37 min); the last commit that changed the flow is
+`.ci/run` on a clean clone of commit 17999c1 with an empty HOME (16
+passed, 0 failed, 35 min); the last commit that changed the flow is
 d41357a (buffer padding in the top's settings), the last that changed the
-RTL 1a2878e, and the commits after 6299745 change only this README,
-run records and the top's routed picture.
+RTL 1a2878e, and the commits after 17999c1 change only this README.
 Timing is at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM
 views). Placed figures have an ideal clock and estimated wires, so they
 are estimates until the layout is extracted.
