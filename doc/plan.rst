@@ -554,9 +554,10 @@ strip west of the partition column, and the inputs took six repeaters (run
 top-place-04). Each passing bus register is therefore held at its own pin
 before global placement, in 16 rows along the north or south edge, and only
 legalization moves it. Since the cells fill only 12% of the free core, the
-top is placed at a target density of 0.35 with routability-driven global
-placement, and global routing keeps back 30% of M2, 25% of M3 and 10% of
-M4 to M7 (run top-place-05). Every buffer keeps four empty sites on each
+top is placed at a target density of 0.35, without routability-driven
+global placement, which diverged once the partition's abstract obstructed
+its whole outline (runs top-place-07, top-place-08a), and global routing
+keeps back 30% of M2, 25% of M3 and 10% of M4 to M7 (run top-place-05). Every buffer keeps four empty sites on each
 side in each legalization (``place_padding_masters`` in the top's settings),
 so that the length and placement buffers of the nets into the partitions do
 not stand abutted on the west column's edge: there the first global route
