@@ -557,8 +557,8 @@ legalization moves it. Since the cells fill only 12% of the free core, the
 top is placed at a target density of 0.35, without routability-driven
 global placement, which diverged once the partition's abstract obstructed
 its whole outline (runs top-place-07, top-place-08a), and global routing
-keeps back 30% of M2, 25% of M3 and 10% of M4 to M7 (run top-place-05). Every buffer keeps four empty sites on each
-side in each legalization (``place_padding_masters`` in the top's settings),
+keeps back 30% of M2, 25% of M3 and 10% of M4 to M7 (run top-place-05).
+Every buffer keeps four empty sites on each side in each legalization (``place_padding_masters`` in the top's settings),
 so that the length and placement buffers of the nets into the partitions do
 not stand abutted on the west column's edge: there the first global route
 left 87 of its 106 congested regions and 131 overflows without the padding,

@@ -63,7 +63,7 @@ clock-slew-routed TIMING_JOBS=4`` (``clock-slew-22``, ended 05:03).
           fail drop/VSS: 7.0411 % (at most 1.5), 49.3 mV at u_part0
   OPEN  routing      4 of 29 items passed, 13685 s
           fail shorts: 85 shorts: net30081 to net31481 on M2 at 86.193 393.237 um, ...
-          (25 rule items fail; 328 violations listed, 294 of them at x 84 to 97 um)
+          (25 of 29 items fail, 24 rule items and shorts; 328 violations listed, 294 of them at x 84 to 97 um)
   OPEN  levels       0 of 1 items passed, 1 s
           fail tsb_part: build/signoff/tsb_part/report.json says OPEN
   SIGNOFF OPEN tsb_top (not signed off): 20 passed; open: routing, ir, drc,

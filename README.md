@@ -105,9 +105,10 @@ The top's setup and hold misses are set by clock arrivals, as traced on
 top-signoff-14's parasitics: the worst setup's launch register sits behind
 the clock gate `u_return_path.u_ag_gate` and is clocked 194 ps after its
 capture register; `bc_valid` is clocked at 912 ps SS against 517 ps at
-u_part3's clock gate; the worst hold's capture register in u_part1 is
-clocked 210 ps after its launch at FF, 125 ps of it on one 133 um top
-clock net to the partition's clock pin. The top's tree is balanced on
+u_part3's clock gate; in the worst hold across the boundary
+(flat-timing-12) the capture register in u_part1 is clocked 210 ps after
+the launch register at FF, 125 ps of that on one 133 um top clock net to
+the partition's clock pin. The top's tree is balanced on
 placement estimates against the partition's views of its clock tree
 stage, not against its routed views.
 
