@@ -184,9 +184,10 @@ The views are built by ``make views-part`` and ``make views-top``. None is
 signed off: each comes from a layout that still holds router violations.
 The partition's views (part-finish-15) come from the RTL of 7ae29d4, which
 is the partition's RTL now. The top's views (top-finish-12) come from the
-RTL of 1a2878e, which is the top's RTL now, and have not been through a
-sign-off run. The top's view stage writes its LEF abstract, its SPEF and
-its Liberty view at each corner.
+RTL of 1a2878e, which is the top's RTL now, and have been through a whole
+sign-off run (top-signoff-14), which ends SIGNOFF OPEN. The top's view
+stage writes its LEF abstract, its SPEF and its Liberty view at each
+corner.
 
 8. Scan
 =======
