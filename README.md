@@ -155,7 +155,7 @@ buffer padding of d41357a, top-grt-32, top-drt-12 and top-finish-12 from
 that changed the RTL 1a2878e; the commits after them change the bench, the
 models and documents, the SLVT check, run records, `signoff/pending` and
 this README. Those marked CI were made by `.ci/run` on a clean clone of
-commit 59dd429 with an empty HOME (16 passed, 0 failed, 35 min); the
+commit 8fee006 with an empty HOME (16 passed, 0 failed, 25 min); the
 commits after it change only this README. Timing is
 at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM views).
 Placed figures have an ideal clock and estimated wires, so they are
