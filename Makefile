@@ -65,7 +65,7 @@ early-top: synth-top
 # writes its figures to runs/signoff.csv.
 SIGNOFF_PART_OUT := $(BUILD)/signoff/tsb_part
 SIGNOFF_TOP_OUT  := $(BUILD)/signoff/tsb_top
-SIGNOFF_STEPS    := views-part signoff-part vt-part check-floorplan-part scan-sim-part \
+SIGNOFF_STEPS    := views-part signoff-part vt-part check-floorplan-part scan-sim-part metal-space-part \
                     views-top signoff-top vt-top check-floorplan-top scan-sim-top \
                     reset-sim check-withdrawn coverage flat-timing-routed clock-slew-routed
 

@@ -175,6 +175,18 @@ test-scripts:
 		$(BUILD_DIR)/tests/vt_macros_only.log,holds no standard cell)
 	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_vt.py tests/cases/vt/absent.v,\
 		$(BUILD_DIR)/tests/vt_absent.log,FAIL tests/cases/vt/absent.v: can.t be read)
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/check_metal_space.py --shapes tests/cases/metal_space/clean.txt
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_metal_space.py \
+		--shapes tests/cases/metal_space/short_edge_gaps.txt,\
+		$(BUILD_DIR)/tests/metal_space.log,FAIL M3.S.1: 3 places with a gap under 18 nm)
+	cd $(FLOW_ROOT) && $(PYTHON) scripts/check_metal_space.py --shapes tests/cases/metal_space/short_edge_gaps.txt \
+		--write-gds $(BUILD_DIR)/tests/short_edge_gaps.gds
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_metal_space.py \
+		--gds $(BUILD_DIR)/tests/short_edge_gaps.gds --top SHAPES --layer 30/0,\
+		$(BUILD_DIR)/tests/metal_space_gds.log,FAIL M3.S.1: 3 places with a gap under 18 nm)
+	cd $(FLOW_ROOT) && $(call expect_failure,$(PYTHON) scripts/check_metal_space.py \
+		--shapes tests/cases/metal_space/absent.txt,\
+		$(BUILD_DIR)/tests/metal_space_absent.log,FAIL M3.S.1: .* No such file)
 
 # -----------------------------------------------------------------------------
 # Partition views

@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Reset and scan simulations and the Vt mix check
+# Reset and scan simulations, the Vt mix check and the M3 spacing check
 # =============================================================================
 
 CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -45,6 +45,20 @@ vt-part:
 
 vt-top:
 	cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_vt.py --max-slvt-pct $(VT_MAX_SLVT_PCT) $(VT_TOP_V)
+
+# -----------------------------------------------------------------------------
+# M3 spacing of the partition's GDS, read whole
+# -----------------------------------------------------------------------------
+# Every M3 gap of the finished partition against the rule's 18 nm (M3.S.1),
+# short edges included. Sign-off's drc reads only some windows of a die this
+# size, and its deck leaves out gaps at edges under 36 nm long.
+METAL_SPACE_PART_GDS ?= $(CHECKS_FLOW)/tsb_part/final/tsb_part.gds
+
+.PHONY: metal-space-part
+metal-space-part: finish-part
+	mkdir -p $(CHECKS_BUILD)
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_metal_space.py --gds $(METAL_SPACE_PART_GDS) \
+	  --top tsb_part --layer 30/0 --name M3.S.1 --min-nm 18 --report $(CHECKS_BUILD)/metal_space_part.txt
 
 # -----------------------------------------------------------------------------
 # Each check rejects a bad input
