@@ -18,12 +18,15 @@ STREAM_UTILS   := $(addprefix $(FLOW_HOME)/util/,generate_klayout_tech.py def2st
 # after its eleventh, and passes from the fourth on take 28 minutes each on
 # 8 threads (part-drt-02, part-drt-03). Spread at a density of 0.60, the
 # router still halved its count on each of its last passes (31,206 /
-# 13,927 / 15,149 / 5,096 / 2,821 in 34 minutes, part-drt-06). With
-# twenty passes the count was still falling at the last (301 / 261,
-# part-drt-16), and the violations left in the west band's strip put M3
-# gaps under the rule's 18 nm in the GDS. The router now has its stock
-# sixty-four passes, and stops earlier once clean.
-PART_DRT_END_ITER := 63
+# 13,927 / 15,149 / 5,096 / 2,821 in 34 minutes, part-drt-06), so it has
+# up to twenty passes and stops earlier once clean. Its passes from the
+# eleventh on take 5 to 12.5 minutes each on 12 threads with a few hundred
+# violations, nearly all in the west band's strip, where few workers run at
+# once: the stock sixty-four passes would have taken four to nine hours
+# more (part-drt-17, stopped in its twenty-first pass at 261). The
+# violations left put M3 gaps under the rule's 18 nm into the GDS, which
+# 'make metal-space-part' measures (metal-space-01).
+PART_DRT_END_ITER := 19
 
 # route.tcl repairs the partition after global routing, inside an
 # incremental route in the same session, so that the repaired nets are
