@@ -166,7 +166,10 @@ partition on M6 and M7 only.
 View                   Levels and corners           Status
 =====================  ===========================  ==================================
 GDS                    ``tsb_part``                 built, with the router's
-                                                    violations (part-finish-15)
+                                                    violations (part-finish-15,
+                                                    again in part-finish-16)
+                                                    and 25 M3 gaps under 18 nm
+                                                    (metal-space-01)
 GDS                    ``tsb_top``                  built, with the router's
                                                     violations (top-finish-12)
 LEF abstract           ``tsb_part``                 built (part-finish-15)
@@ -182,6 +185,9 @@ SDC                    both levels, func and shift  written
 
 The views are built by ``make views-part`` and ``make views-top``. None is
 signed off: each comes from a layout that still holds router violations.
+The partition's router violations leave 25 places in its GDS where two M3
+edges stand closer than 18 nm (M3.S.1), in the west band's strip; sign-off's
+drc does not show them, and ``make metal-space-part`` measures them.
 The partition's views (part-finish-15) come from the RTL of 7ae29d4, which
 is the partition's RTL now. The top's views (top-finish-12) come from the
 RTL of 1a2878e, which is the top's RTL now, and have been through a whole

@@ -54,15 +54,33 @@ its tree (part-cts-11, +46.4 ps SS, hold met), globally routed
 (part-grt-33: 14 overflows after its two repair rounds, in the west band's
 strip; setup -67.4 ps SS), routed in detail (part-drt-16: 261 router
 violations after twenty passes, 247 of them in that strip at x 15 to 30
-um) and filled (part-finish-15). Its whole run (part-signoff-14) ends
-SIGNOFF OPEN with 19 checks passed, and lock passes by `signoff run
---only lock` from the main checkout. Open: setup -83.8 ps SS at 102
+um) and filled (part-finish-15). Built again from an empty build folder
+at 95c2df8 and 1487d84, every stage gave the same figures (part-grt-34, part-drt-18,
+part-finish-16). Its whole run (part-signoff-15, on part-finish-16) ends
+SIGNOFF OPEN with 20 checks passed, lock among them, as part-signoff-14
+did on part-finish-15. Open: setup -83.8 ps SS at 102
 endpoints on the crossbar's select paths into the bank registers, hold
 -5.5 ps FF at 5 scan inputs, slew at 164 pins (up to 0.64 ns), 249
 routing violations, 22 DRC markers and 22 LVS shorts in the west band's
 strip, port skew 59.8 ps against 47.15 at 38 registers, and a static drop
 of 0.583% / 0.579% against 0.5%. Its SLVT share is 13.9% of 28,466 cells
 (vt-part).
+
+The partition's GDS has 25 places where two M3 edges stand closer than
+the rule's 18 nm (M3.S.1), 3 to 15 nm apart, all but one at x 22 to 29
+um, y 46 to 86 um in the west band's strip (metal-space-01, on
+part-finish-16). Each is one of the router's 25 M3 spacing violations,
+which sign-off's routing check lists; its drc check does not show them,
+since it reads 36 of the die's 169 windows and the flow's deck that it
+runs drops an M3.S.1 marker that touches an edge under 36 nm long (none
+with `--seed 1` either, part-drc-01). The own check `make
+metal-space-part` reads the whole GDS's M3 against 18 nm and stands in
+for it; the item is open in `signoff/pending` as `metal_space`, with a
+reason that starts `tool:`. The gaps close only with the router's
+violations: the stock 64 router passes would have taken four to nine
+hours more (part-drt-17, stopped in its twenty-first pass), and an ECO
+that moved the cells beside the violations apart rerouted every net from
+its first pass (part-fix-01, stopped, not a stage).
 
 The top is placed with every buffer padded by four sites on each side
 (top-place-20, -155.6 ps in func mode), given its tree (top-cts-28, -169.1
@@ -133,7 +151,14 @@ an empty build folder: the layouts were made stage by stage by their make
 targets. The partition's tree stage does not move
 registers off inner clock nets, which the global router routes on the
 signal layers (one such register in part-cts-09); the top's tree stage
-does, and part-cts-11 was not searched for them.
+does, and part-cts-11 was not searched for them. The M3 spacing check
+holds gaps to the 18 nm floor of M3.S.1; the manual's rules for short
+edges (M3.S.2 to M3.S.5, 25 to 31 nm) are not measured. The deck's
+M2.S.1 drops markers at short edges in the same way; M2 was measured once
+by hand with the same script (6 places under 18 nm, metal-space-01) and
+is not a make target, and M4 and M5 were not measured. The M3 check was
+not run on the top's GDS, which merges the partition's GDS of
+part-finish-15.
 
 Kept outside the flow and CI: `flow/scripts/eco.tcl`, the repair of a
 routed layout, which runs at 075b30b (eco-03, eco-04; neither an
@@ -146,17 +171,24 @@ taken (top-grt-30).
 The figures below come from the runs that each row names; the commit
 column of `runs/runs.csv` gives the checkout that each run used. The
 partition's layout (part-place-09 to part-finish-15) used the files of
-7ae29d4, which are its files at this commit, and part-signoff-14 ran at
-ef4cb43. The top's synthesis is that of top-place-18 (checkout of d89c5e4,
+7ae29d4, and part-signoff-14 ran at ef4cb43. Its rebuild ran at 95c2df8
+(part-grt-34, part-drt-17) and 1487d84 (part-drt-18, part-fix-01,
+part-finish-16, part-signoff-15, part-drc-01, metal-space-01), whose
+flow files are those of this commit. The top's synthesis is that of
+top-place-18 (checkout of d89c5e4,
 RTL of 1a2878e); top-place-20 and top-cts-28 ran from fe7e73e with the
 buffer padding of d41357a, top-grt-32, top-drt-12 and top-finish-12 from
 6299745, and top-signoff-14, vt-top, flat-timing-12 and clock-slew-22 from
-14a76dd. The last commit that changed the flow is d41357a and the last
-that changed the RTL 1a2878e; the commits after them change the bench, the
-models and documents, the SLVT check, run records, `signoff/pending` and
-this README. Those marked CI were made by `.ci/run` on a clean clone of
-commit 8fee006 with an empty HOME (16 passed, 0 failed, 25 min); the
-commits after it change only this README. Timing is
+14a76dd. The last commit that changed the flow is 1487d84, which set the
+partition's router passes back to the twenty of d41357a after 95c2df8
+had raised them, and the last that changed the RTL 1a2878e; the commits
+after d41357a change the bench, the models and documents, the SLVT and
+M3 spacing checks, run records, `signoff/pending` and this README. The
+top was not built again: its figures are of top-finish-12, with the
+partition's GDS of part-finish-15. Those marked CI were made by `.ci/run` on a clean clone of
+commit 1487d84 with an empty HOME (16 passed, 0 failed, 20 min); the
+commits after it change only run records, `signoff/pending`, the
+integration notes and this README, which no CI step reads. Timing is
 at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM views).
 Placed figures have an ideal clock and estimated wires, so they are
 estimates until the layout is extracted.
@@ -182,7 +214,8 @@ estimates until the layout is extracted.
 | partition global route | no overflow | 0 overflows after the first route; 14 after the two repair rounds, in the west band's strip; setup -67.4 ps SS (TNS -311.6 ps) on the crossbar's select paths, hold +10.0 ps SS and -13.2 ps FF on the routes | part-grt-33, open |
 | partition detailed route | clean | 261 router violations after twenty passes, 247 of them in the west band's strip at x 15 to 30 um, 32 shorts | part-drt-16, open |
 | partition extracted timing | met at SS and FF | SS setup -83.8 ps (102 endpoints, TNS -1.84 ns) on the crossbar's select paths into the bank registers; FF hold -5.5 ps at 5 scan inputs of the input group registers; port skew 59.8 ps SS against 47.15 at 38 port registers; clock-pin slew within 60 ps | part-signoff-14, open |
-| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views SS, TT, FF; SIGNOFF OPEN with 19 checks passed, lock passing from the main checkout; every miss is in `signoff/pending` | part-finish-15, part-signoff-14, open |
+| partition GDS and whole sign-off run, both modes | SIGNOFF PASS | GDS and views SS, TT, FF; SIGNOFF OPEN with 20 checks passed, lock among them; every miss is in `signoff/pending` | part-finish-16, part-signoff-15, open |
+| partition M3 spacing, whole GDS | no gap under 18 nm (M3.S.1) | 25 places, 3 to 15 nm, at the router's M3 spacing violations in the west band's strip; sign-off's drc shows none | metal-space-01, part-drc-01, open |
 | partition power and static IR drop | per limits | 74.6 mW; 0.583% VDD, 0.579% VSS against 0.5% | part-signoff-14, open |
 | top clock tree | met at SS and FF | SS -169.1 ps (TNS -49.4 ns), FF +68.5 ps; hold +4.4 ps SS, -3.9 ps FF; estimated at M6; 7,776 buffers on nets over 100 um, 4,988 hold buffers | top-cts-28, open |
 | top global route | no overflow | 31 overflows after the first route (top-grt-31); 298 after the repair, 38 on M2 to M5 and 260 on M6 and M7; setup -220.4 ps SS (TNS -84.9 ns) on the return path's pick; hold -24.5 ps SS, -90.1 ps FF after 2,106 hold buffers | top-grt-32, open |
@@ -206,14 +239,16 @@ in reset, and the clock wire estimate of every stage, with
 reset crossings (passing in top-signoff-14), and the project's own checks:
 four-state reset simulation, scan shift through all 44 chains, floorplan,
 SLVT share and withdrawn-macro checks, coverage, flat timing across the
-hierarchy and clock-pin slew, each shown failing on a bad input in CI with
-the message that it must print.
+hierarchy, clock-pin slew and M3 spacing, each shown failing on a bad
+input in CI with the message that it must print.
 
 Open:
 
 - the partition's routing: 261 router violations in the strip of the west
-  band at x 15 to 30 um (part-drt-16), and by sign-off's count 249
-  violations, 22 LVS shorts and 22 DRC markers there (part-signoff-14);
+  band at x 15 to 30 um (part-drt-16, part-drt-18), and by sign-off's
+  count 249 violations, 22 LVS shorts and 22 DRC markers there
+  (part-signoff-14, part-signoff-15), and 25 M3 gaps under 18 nm in the
+  GDS, which sign-off's drc does not measure (metal-space-01);
 - the partition's extracted timing (part-signoff-14): setup -83.8 ps SS at
   102 endpoints, hold -5.5 ps FF at 5 scan inputs, slew at 164 pins; port
   skew 59.8 ps at 38 port registers; its static drop of 0.583% / 0.579%
@@ -251,6 +286,7 @@ Verilator, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 | `make cts-top` ... `make views-top` | the same for the top |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make reset-sim`, `make scan-sim-part`, `make scan-sim-top` | the four-state reset simulation and the scan shift simulations |
+| `make metal-space-part` | every M3 gap of the partition's GDS, read whole, against 18 nm (M3.S.1), short edges included; a step of `make signoff` |
 | `make vt-part`, `make vt-top` | the SLVT share of each level's final netlist from its whole sign-off run, against 35% |
 | `make coverage`, `make flat-timing-routed`, `make clock-slew-routed` | coverage of the bench, flat timing and clock-pin slew across both routed levels |
 
