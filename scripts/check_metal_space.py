@@ -148,21 +148,21 @@ def main():
     # Every pair of facing edges closer than the limit, between polygons and
     # inside one (notches); Euclidean distance, so that line ends and corners
     # count; no filter on the edges' lengths.
+    # Markers within PLACE_UM of each other are one place: each marker's box,
+    # grown by half that, is merged with the others, and a marker belongs to
+    # the merged polygon that holds its centre.
     pairs = region.space_check(limit, False, kdb.Metrics.Euclidian)
     gaps = []
-    for pair in pairs.each():
-        gaps.append((pair.bbox().center(), pair.distance() * dbu * 1000.0,
-                     edge_length_nm(pair.first, dbu), edge_length_nm(pair.second, dbu)))
-
-    # Group the markers into places: markers within PLACE_UM are one place.
     places = kdb.Region()
     grow = int(round(PLACE_UM / 2.0 / dbu))
     for pair in pairs.each():
+        gaps.append((pair.bbox().center(), pair.distance() * dbu * 1000.0,
+                     edge_length_nm(pair.first, dbu), edge_length_nm(pair.second, dbu)))
         places.insert(pair.bbox().enlarged(grow, grow))
     places.merge()
     place_list = []
     for polygon in places.each():
-        inside = [gap for gap in gaps if polygon.bbox().contains(gap[0])]
+        inside = [gap for gap in gaps if polygon.inside(gap[0])]
         narrowest = min(inside, key=lambda gap: gap[1])
         place_list.append((narrowest, len(inside)))
     place_list.sort(key=lambda item: (item[0][0].x, item[0][0].y))
