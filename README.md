@@ -186,7 +186,7 @@ after d41357a change the bench, the models and documents, the SLVT and
 M3 spacing checks, run records, `signoff/pending` and this README. The
 top was not built again: its figures are of top-finish-12, with the
 partition's GDS of part-finish-15. Those marked CI were made by `.ci/run` on a clean clone of
-commit cabf991 with an empty HOME (16 passed, 0 failed, 22 min); the
+commit 9228bc8 with an empty HOME (16 passed, 0 failed, 21 min); the
 commits after it change only this README. Timing is
 at SS 0.63 V 100 C with 5% OCV (10% on the typical-only SRAM views).
 Placed figures have an ideal clock and estimated wires, so they are
